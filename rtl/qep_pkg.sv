@@ -101,16 +101,16 @@ package qep_pkg;
     int offset;
     int stage;
     int index;
-    if (address == ADDR_PREDICATE)
+    if (address == int'(ADDR_PREDICATE))
       return 16'h003f;
-    if (address >= ADDR_OUT_LANE && address < ADDR_OUT_LANE + LANES)
+    if (address >= int'(ADDR_OUT_LANE) && address < int'(ADDR_OUT_LANE) + LANES)
       return 16'h000f;
-    if (address >= ADDR_LANE_SOURCE && address < ADDR_LANE_SOURCE + LANES)
+    if (address >= int'(ADDR_LANE_SOURCE) && address < int'(ADDR_LANE_SOURCE) + LANES)
       return 16'h001f;
-    if (address >= ADDR_PAIR_DELAY && address < ADDR_PAIR_DELAY + PAIRS)
+    if (address >= int'(ADDR_PAIR_DELAY) && address < int'(ADDR_PAIR_DELAY) + PAIRS)
       return 16'h001f;
-    if (address >= ADDR_CELL && address < ADDR_CELL + 32 * STAGES) begin
-      offset = address - ADDR_CELL;
+    if (address >= int'(ADDR_CELL) && address < int'(ADDR_CELL) + 32 * STAGES) begin
+      offset = address - int'(ADDR_CELL);
       stage = offset / 32 + 1;
       index = (offset % 32) / 4;
       if (index < cells)
