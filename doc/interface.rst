@@ -126,7 +126,7 @@ Reply bits   Meaning
 15:0         its word if arrived, else 0
 ============ ================================================================================
 
-The refused flag is cleared by the reply that carries it, and by a ring reset. Answers to reads other than the latest accepted one are discarded. An accepted apply clears the arrived flag and makes every earlier read's answer stale, so the first reply after an apply never shows an old status. Because a reply answers an earlier read, poll the status word with reads until a reply has arrived with the status address.
+The refused flag is cleared by the reply that carries it, and by a ring reset. A core reset also sets it when accepted commands or a read's answer were still on their way to or from the core, so that no command is lost without a trace. It can then also be set for commands that the core executed just before the reset. Answers to reads other than the latest accepted one are discarded. An accepted apply clears the arrived flag and makes every earlier read's answer stale, so the first reply after an apply never shows an old status. Because a reply answers an earlier read, poll the status word with reads until a reply has arrived with the status address. An answer is back in the ring node three ``ring_clk`` edges after its read is accepted, and the core answers about one read in four ``ring_clk`` cycles. So a reply shows the previous read's answer only when that read went in at least four ``ring_clk`` cycles earlier, and reads sent on every cycle fill the FIFO and are refused.
 
 Configuration words
 -------------------
@@ -224,7 +224,7 @@ An apply that reaches the core clears "applied" and sets "apply pending". The co
 - no accepted beat is on its way to the column buffer;
 - no row or marker is between the column-buffer read and the output-buffer write.
 
-The output buffer may still hold beats. A second apply while one is pending changes nothing. A write that reaches the core while an apply is pending is refused and sets "write refused". A command executed at the edge of the copy sees the state before the copy.
+The output buffer may still hold beats. A second apply while one is pending changes nothing. A write that reaches the core while an apply is pending, including a write to the control word, is refused and sets "write refused". A command executed at the edge of the copy sees the state before the copy.
 
 To change the query, stop the input stream after the last page of the old query, write the new words, send apply, and resume the stream only after a reply shows the status address with "applied" set.
 
@@ -262,7 +262,9 @@ core             ``in_tready`` and ``out_tvalid`` 0; datapath, both buffers, con
 ring             ``ring_out_valid`` 0 and ring input ignored; ring node, refused flag, reply state and FIFO cleared; configuration and datapath keep running
 ================ ========================================================================================
 
-Edges are counted from the pin's rise: the first rising edge after the rise is edge 1.
+A reset takes effect through its synchronizer, so ``in_tready`` and ``out_tvalid`` fall at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and ``ring_out_valid`` at the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls. Beats and frames accepted before that edge are lost with the reset, and at power-up these outputs are unknown until that edge of the first reset.
+
+Edges are counted from the pin's change: the first rising edge after it is edge 1.
 
 ===================================================== ==========================================
 Event                                                 Edge

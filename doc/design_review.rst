@@ -1,0 +1,94 @@
+Mangaia-QEP design review
+=========================
+
+The plan was read against the statement of work by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A filter that returns whole rows sends every column through the delay lanes, so ``c0*c1 > c2 AND c3*c4 > c5 AND c6 < c7`` needs ten lanes against eight.
+     - high
+     - The row carry brings each row's own columns to the output crossbar.
+     - ``+test=wholerow``
+   * - R2
+     - With ``out_tready`` low, row 255 dropped and its marker written, the next chunk's row 0 issues on the credit that row 255 returned and overflows the buffer.
+     - high
+     - Row 255 and markers keep their credit until their beat leaves.
+     - ``+test=backpressure``
+   * - R3
+     - One short chunk or a core reset in mid-page shifts every later chunk, mixing two pages in each.
+     - high
+     - A chunk ends at ``in_tlast`` or beat 255; short and overlong chunks are discarded up to the next ``in_tlast`` and leave one marker.
+     - ``+test=framing``
+   * - R4
+     - An apply on a running stream waits for an idle gap that never comes, so the next query runs with the old configuration.
+     - medium
+     - The stream-stop rule of the interface specification, section Apply.
+     - ``+test=reload``
+   * - R5
+     - A 3 ns core reset pulse resets the FIFO's read pointer but not its write pointer, and five old frames run again.
+     - medium
+     - Both sides of the FIFO are reset by either reset, and each reset pin stays low at least 16 ns.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - R6
+     - A late answer to an earlier read is returned as the answer to a later one.
+     - medium
+     - A reply carries the address it answers and an arrived flag set only for the latest read.
+     - ``+test=ring``, ``+test=ring_reset``
+   * - R7
+     - Lane columns were taken from the row register in one place and from the station in another, one row apart.
+     - medium
+     - Lanes take columns from the row-bus station; lags to stages 2, 3, 4 and the output are 5, 9, 13 and 17.
+     - ``+test=lanes``
+   * - R8
+     - About 3,000 crossbar and lane inputs could carry nothing useful (taps into stage 1, stage 4 into lanes).
+     - low
+     - Stage 1 takes only columns; lane sources are columns and stages 1 to 3.
+     - first synthesis count; interface specification, section Sources
+   * - R9
+     - Four output-buffer macros in one column need 112 um against a core about 106 um tall.
+     - medium
+     - Two facing pairs against the north edge of the east region.
+     - floorplan script and its check in CI
+   * - R10
+     - The west edge offered about 208 pin slots for 259 input pins between the column-buffer rows.
+     - medium
+     - A 10 um input channel with pins on M4 and M6 over the whole edge, and a core at least 100 um tall.
+     - floorplan check in CI; placed timing of the input register
+   * - R11
+     - The first size estimate at four cells a stage was 5,500 short of 50,000.
+     - medium
+     - The first synthesis sets ``CELLS_PER_STAGE`` from measured counts.
+     - trial synthesis runs in runs/
+   * - R12
+     - The 64x64 macro has separate read and write clocks: 32 macro clock pins, not 24.
+     - low
+     - The clock plan schedules all 32.
+     - clock-tree run record
+   * - S1
+     - The last status poll of one query leaves an answer with ``applied`` set; the first poll after the next apply returns it, and the stream resumes with the old configuration.
+     - high
+     - An accepted apply clears the arrived flag and makes earlier reads stale; ``applied`` clears when the apply reaches the core.
+     - ``+test=reload``
+   * - S2
+     - Credits run out exactly at a chunk end during a query change: with set B full and the reader idle, an apply copies and set B runs with the new query.
+     - high
+     - The copy waits until both sets are empty, no beat is on its way to them and no row or marker is in flight.
+     - ``+test=reload``
+   * - S3
+     - A reply that leaves the first instance with hop count 0 is taken as a read by the second instance, which answers instead.
+     - high
+     - Replies have their own opcode, forwarded unchanged by every node; consumed writes and applies are not forwarded.
+     - ``+test=ring`` (a reply with hop field 0 passes unchanged)
+   * - S4
+     - Writes refused around a core reset leave no trace, and status shows ``applied`` with stale words.
+     - medium
+     - A sticky refused flag in the ring node goes out with every reply; the acceptance edges after each reset are specified.
+     - ``+test=core_reset``

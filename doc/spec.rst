@@ -1,0 +1,175 @@
+Mangaia-QEP specification
+=========================
+
+Mangaia-QEP filters table pages on their way from a storage processor's DRAM page cache to the host. A page arrives as chunks of 256 rows by eight 32-bit columns on a 256-bit stream. The block stores each chunk, reads it back one row per cycle, evaluates a compiled query expression on every row in a fixed-latency operator grid, and sends the surviving rows on a second 256-bit stream. It follows the statically scheduled reconfigurable array of *Software Defined Chips, Volume I*, Section 3.1 (design primitives) and Section 3.1.5 (configuration system): a query's configuration is loaded once, every path's latency is fixed when the query is compiled, and delay channels balance unequal branches without tags.
+
+The block is one flat level, ``qep``, in ASAP7 at 1.0 GHz, with 24 SRAM macros. The storage processor carries two instances on one configuration ring. Everything you see at the ports is specified in the interface specification (Mangaia-QEP interface). This document gives the structure behind it, the timing and the floorplan.
+
+Targets
+-------
+
+=============================== =====================================================================
+Item                            Target
+=============================== =====================================================================
+``core_clk``                    1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; 30 ps setup and 8 ps hold uncertainty
+``ring_clk``                    250 MHz, asynchronous to ``core_clk``, 120 ps uncertainty
+Modes                           ``func``, and ``shift`` with both clocks at 100 MHz; full scan, clock gating
+Input stream                    450 ps input and output delay
+Output stream                   500 ps input and output delay
+Ring                            1.6 ns input and output delay
+Outline                         2.5:1 rectangle at 52% starting utilization, fixed at RTL freeze
+Pin edges                       input stream west, output stream east, ring, scan and clocks south
+Routing                         M1 to M7 with a third of the M7 tracks left empty, M8 and M9 for power
+SLVT                            at most 28% of cells
+Static IR drop                  3% per rail, 256x32 macros at 1.5 mW and 64x64 macros at 2.0 mW
+Throughput                      one row per cycle (32 GB/s) sustained on the testbench workload
+Latency                         column-buffer read to output-buffer write at most 24 cycles, the same in every configuration
+=============================== =====================================================================
+
+Units
+-----
+
+========== ============================================================================================
+Unit       Contents
+========== ============================================================================================
+cbuf       input register and skid, write rotator, 16 ``fakeram7_256x32`` in two sets of eight banks, read address generator, credit counter, de-rotator, row register, row-bus station
+grid       four stages of ``CELLS_PER_STAGE`` typed cells, each stage with its operand crossbar
+dchan      eight 32-bit delay lanes in four pairs, one ``fakeregfile_64x64`` and one delay setting a pair, lane source muxes, lane and tap registers
+rcarry     row carry: 16 stages of 256-bit registers from the row-bus station to the output crossbar
+ocbar      output crossbar, final predicate, drop decision
+obuf       buffer-bus station, 64-entry elastic buffer in four ``fakeregfile_64x64``, output skid and stream registers
+cfg        shadow and active configuration registers, command execution, apply control, status
+ring_node  ring frame registers, decode, the ring-to-core FIFO, reply state and response path
+wrappers   one module each for the two SRAMs, the clock gate, the two-flop synchronizer and the reset synchronizer
+========== ============================================================================================
+
+The credit counter sits in cbuf beside the read address generator, so that a row's issue and its credit are decided in one cycle. Credit returns come from ocbar (a dropped row) and obuf (a beat that left) through registers, which only delays a return.
+
+Column buffer
+^^^^^^^^^^^^^
+
+Value ``(r, c)`` of a chunk is stored in bank ``(r + c) mod 8`` at address ``32 c + r / 8``. A beat of column ``c`` therefore writes address ``k`` (its beat number) in all eight banks, with lane ``i`` rotated to bank ``(i + c) mod 8``. A row reads every bank once, bank ``b`` at address ``32 ((b - r) mod 8) + r / 8``, and the de-rotator puts the eight values back in column order. One set is written while the other is read. A set is written again only after its row 255 has been read, and the input skid holds a beat that has to wait for that.
+
+Operator grid
+^^^^^^^^^^^^^
+
+Cell types are fixed by position. Cell 0 of stages 1 and 2 is a signed saturating 32x32 multiplier. The last cell of stages 2, 3 and 4, and the cell before it in stage 4, is a four-input predicate table. Every other cell is an ALU. At four cells a stage this gives 2 multipliers, 10 ALUs and 4 tables.
+
+Every cell takes exactly three cycles from its operand registers to its output register. The multiplier forms four 16x16 partial products in its first cycle, adds them in its second and saturates in its third. The crossbar of stage 1 takes only the eight columns, because no tap can deliver a value of the same row that early. The crossbars of stages 2 to 4 take the previous stage's outputs and the eight taps.
+
+Delay channels
+^^^^^^^^^^^^^^
+
+A lane writes its selected source into its macro every cycle. The path is source register, lane register, macro write, macro read, tap register, consumer's operand register. The read address trails the write address by ``d + 1`` entries, so the lag from source to consumer is ``5 + d`` cycles and the read and write addresses never meet. Stage 4's outputs are not lane sources, because nothing consumes a value later than the output crossbar.
+
+Pipeline
+--------
+
+Cycle ``n`` of a row ends with the edge at which its registers of that cycle capture. Cycle 0 ends with the column-buffer read edge.
+
+============== ===============================================================
+Cycle          Step
+============== ===============================================================
+0              column-buffer macros take the row's read addresses
+1              read data, set select, de-rotate, row register
+2              row-bus station
+3, 7, 11, 15   operand registers of stages 1 to 4 (crossbar hop)
+6, 10, 14, 18  output registers of stages 1 to 4
+3 to 18        row carry
+19             output crossbar register, predicate decides
+20             buffer-bus station
+21             output-buffer macros take the write
+23             ``out_tdata`` register, with the buffer empty and the output free
+============== ===============================================================
+
+The read-to-write latency is therefore 21 cycles against the limit of 24, in every configuration. Each crossbar hop is one cycle with no station. The row-bus and buffer-bus stations are the only registers outside a cell apart from the row carry, and three spare cycles remain for more stations on those two buses if the layout needs them.
+
+Rows issue only while the output buffer has a credit, so the grid and the delay channels never stall. Bubbles and markers travel with their valid bit low, and every data register of a cell and of the row carry is clock-gated by the valid bit of the row that enters it.
+
+Configuration and apply
+-----------------------
+
+Configuration frames reach the core domain through an eight-entry asynchronous FIFO with Gray pointers. The core executes one command a cycle. Writes go to the shadow set, and an apply copies the shadow set to the active set once the column buffer, its input path and the pipeline up to the output-buffer write are empty. The copy waits for both sets to be empty, not only for the reader to be idle, because a chunk that waits in the second set for credits still belongs to the old query. About 700 configuration bits exist at four cells a stage, held twice.
+
+Reads are answered by the core and carried back to the ring node through a held response register and a toggle synchronizer with an acknowledge. The ring node keeps the address and answer of the latest accepted read and the count of reads still outstanding, and discards the answers to earlier reads. An accepted apply clears the arrived flag and marks every earlier read stale, so a status read from before the apply can never show ``applied`` afterwards.
+
+Replies have an opcode of their own, which every node forwards unchanged, so the second of two chained instances never takes the first one's reply for a read. Consumed writes and applies are not forwarded. Commands refused around a core reset or at a full FIFO set a sticky refused flag in the ring node, which goes out with the next reply.
+
+Clocks and resets
+-----------------
+
+``core_clk`` drives everything but the ring node's frame registers, the FIFO's write side and the ring side of the response path, which run on ``ring_clk``. Every crossing goes through a two-flop synchronizer (pointers, toggles, resets) or is held data qualified by a synchronized pointer or toggle. Crossing paths are bounded to one ``core_clk`` period.
+
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in its own domain and in the other domain, and applied synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer outputs are bypassed by the pins. The FIFO's write side is held in reset by the ring reset and by the core reset seen in the ring domain, and its read side by the core reset and by the ring reset seen in the core domain. A reset pin must stay low for at least 16 ns (four ``ring_clk`` cycles). With that pulse, both domains see it at least twice, both sides of the FIFO are in reset at one moment, and no command can run twice after it.
+
+Memories
+--------
+
+============ ===================== ===== ============ =================================================
+Use          Macro                 Count Size (um)    Notes
+============ ===================== ===== ============ =================================================
+cbuf         ``fakeram7_256x32``   16    8.36 x 42.0  single port, two sets of eight banks
+dchan        ``fakeregfile_64x64`` 4     8.36 x 28.0  one pair of lanes each
+obuf         ``fakeregfile_64x64`` 4     8.36 x 28.0  64 bits of the 256-bit entry each
+============ ===================== ===== ============ =================================================
+
+All macros run on ``core_clk``. The 64x64 macro has separate read and write clocks, so there are 32 macro clock pins. Their pins lie on one long edge on M4, so they are never rotated, and they block M1 to M4. Their Liberty views are typical only (218 ps clock to output, 50 ps setup and hold), so they are derated by 10% and every figure that rests on them is an estimate. The kit's model of ``fakeregfile_64x64`` has other ports than its Liberty and LEF views, so the project keeps its own model, in which a read and a write of one address at one edge return the old word. Write masks are tied to all ones. Macro input hold is met by clocking the macros early against the registers that drive them, rather than by buffering some 1,300 macro inputs.
+
+Size
+----
+
+``CELLS_PER_STAGE`` sets the size, from 3 to 5 with the throughput unchanged, and is chosen after the first synthesis to come nearest 50,000 cells (the figure ``logic_cells``: synthesized cells without buffers and ties). The plan's estimate at four cells a stage is about 47,500 cells, of which the grid is about 26,000 (two multipliers at about 5,000 each), with about 15,000 flops, all scanned.
+
+Floorplan
+---------
+
+Data flows west to east. The outline is sized from the plan's area and fixed from the measured area at RTL freeze.
+
+======================== ================================================================
+Quantity                 Derivation
+======================== ================================================================
+Macro area               16 x 8.36 x 42.0 + 8 x 8.36 x 28.0 = 7,490 um2
+Standard-cell area       15,000 scan flops at 0.36 um2 and the rest at about 0.08 um2: about 8,000 um2
+Core area                (8,000 + 7,490) / 0.52 = 29,800 um2
+Core outline             2.5:1, so about 273 um by 109 um
+Core height needed       two 42 um macro rows and a band of at least 16 um: 100 um
+======================== ================================================================
+
+=================== ==========================================================================================
+Region (x, um)      Contents
+=================== ==========================================================================================
+0 to 10             input channel: stream pins on M4 and M6 over the whole west edge, input register
+10 to 115           column buffer: eight bank columns, set A against the north edge and set B against the south edge, columns in mirrored pairs whose pins face a shared channel; rotator and row register in the band between the rows
+115 to 225          grid: stages 1 to 4 as columns from west to east, multipliers in stages 1 and 2, the row carry along the middle; delay-channel macros as two facing pairs against the north edge at the stage 2 and 3 boundary, lane and tap registers below them
+225 to 273          output crossbar, credit logic, the four output-buffer macros as two facing pairs against the north edge, output registers and pins on the rest of the east edge
+south edge          ring node and FIFO near the ring pins; clock, reset and scan pins in the middle
+=================== ==========================================================================================
+
+Four output-buffer macros in one column would need 112 um against a core about 106 um tall, so they stand as two facing pairs. The input stream's 259 pins need the whole west edge on two layers, because the column-buffer macros block M1 to M4 at that edge.
+
+Macros are placed by script from the data flow, flush with the core edge, with halos that leave room for hold and drive buffers at their pins. Only M5, M6 and M7 pass over macros, and M6 is the only horizontal one of them, so east-west buses cross macros on M6 alone.
+
+================ ====== =============================================================== ====================
+Bus              Width  From, to                                                        Stations
+================ ====== =============================================================== ====================
+Row bus          256    row register to the stage 1 crossbar, lane muxes and row carry  one (cycle 2)
+Row carry        256    row-bus station to the output crossbar                          every cycle, 3 to 18
+Stage to stage   32/cell stage outputs to the next crossbar and the lane muxes          none
+Tap bus          256    tap registers to every crossbar and the output crossbar         none
+Lane source bus  256+   row-bus station and stages 1 to 3 to the lane registers         none
+Buffer bus       256    output crossbar register to the buffer write                    one (cycle 20)
+================ ====== =============================================================== ====================
+
+The lag of 5 leaves no room for a station on the lane and tap buses, so a source crosses up to about 110 um to its lane register in one cycle, and a tap register up to about 110 um to an operand register.
+
+Routing uses M1 to M7. One third of the M7 tracks over the block belongs to the chip's own buses: evenly spaced full-height bands placed from the track grid, with no block wire, via or strap in them, and kept free in the abstract. M8 and M9 carry power alone. The M1 and M2 rails are joined by straps on M5 and M6, over the macros too, up to a mesh on M8 and M9 whose M9 straps are the block's supply pins.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the south edge and feeds a balanced tree to the flops, the clock gates and the 32 macro clock pins, which are scheduled early against the registers that drive them. ``ring_clk`` feeds only the ring node and the FIFO's write side. Vt is RVT by default, with LVT and SLVT used by repair, and SLVT is at most 28% of cells.
+
+Test
+----
+
+Every flop is a scan flop, stitched by location into 16 chains of at most about 1,000: fifteen on ``core_clk`` and one on ``ring_clk``, so no chain crosses a domain. The kit's scan flop has only an inverted output, so chains invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a synchronizer's first stage.
