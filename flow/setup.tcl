@@ -1,0 +1,43 @@
+# Mangaia-QEP layout setup
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Technology, cells and macros
+set flavors {R L SL}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x32 fakeregfile_64x64}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# Slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} code {SS FF} {
+  foreach flavor $flavors {
+    foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}VT_${code}_nldm_2\[12\]*.lib*]] {
+      read_liberty -corner $corner $file
+    }
+  }
+
+  # The macros have typical views only, so both corners read those.
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+
+# Wire parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which the power grid
+# analysis refuses, so take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Cells left to nobody
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}

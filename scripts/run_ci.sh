@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one named check and count it
+check() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# the floorplan check must reject a turned macro and a pin on the wrong edge
+bad_floorplan_rejected() {
+  local output
+  if output=$(python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --only macros,pins 2>&1); then
+    echo "${output}"
+    echo "the floorplan check passed a bad input"
+    return 1
+  fi
+  echo "${output}"
+  grep -q "FAIL u_rf_b is turned" <<< "${output}" && grep -q "FAIL out_tdata\[0\] is on north" <<< "${output}"
+}
+
+mkdir -p build
+
+# function checks of the sign-off command
+check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function
+
+# flow through global placement
+check flow make gpl
+
+# equivalence of the placed netlist with the RTL
+check equivalence make equivalence
+
+# constraints and taps on the placed design
+check early signoff run signoff/qep.toml --early build/qep/3_1_gpl.def --out build/signoff/ci-early
+
+# floorplan and scan targets, and the same check on a bad input
+check floorplan make check-floorplan
+check floorplan-rejects-bad-input bad_floorplan_rejected
+
+echo "failed checks: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
