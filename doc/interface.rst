@@ -131,7 +131,7 @@ The refused flag is cleared by the reply that carries it, and by a ring reset. A
 Configuration words
 -------------------
 
-Writes go to a shadow set. An apply copies the shadow set to the active set that the datapath uses. Reads return the shadow word, masked to the bits that exist. Bits not listed read 0 and ignore writes, and so do unlisted addresses. ``N`` is ``CELLS_PER_STAGE`` (4).
+Writes go to a shadow set. An apply copies the shadow set to the active set that the datapath uses. Reads return the shadow word, masked to the bits that exist. Bits not listed read 0 and ignore writes, and so do unlisted addresses. ``N`` is ``CELLS_PER_STAGE``, which is 5.
 
 =============================== ====== =====================================================
 Address                         Bits   Field

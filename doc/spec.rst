@@ -53,7 +53,7 @@ Value ``(r, c)`` of a chunk is stored in bank ``(r + c) mod 8`` at address ``32 
 Operator grid
 ^^^^^^^^^^^^^
 
-Cell types are fixed by position. Cell 0 of stages 1 and 2 is a signed saturating 32x32 multiplier. The last cell of stages 2, 3 and 4, and the cell before it in stage 4, is a four-input predicate table. Every other cell is an ALU. At four cells a stage this gives 2 multipliers, 10 ALUs and 4 tables.
+Cell types are fixed by position. Cell 0 of stages 1 and 2 is a signed saturating 32x32 multiplier. The last cell of stages 2, 3 and 4, and the cell before it in stage 4, is a four-input predicate table. Every other cell is an ALU. At five cells a stage this gives 2 multipliers, 14 ALUs and 4 tables.
 
 Every cell takes exactly three cycles from its operand registers to its output register. The multiplier forms four 16x16 partial products in its first cycle, adds them in its second and saturates in its third. The crossbar of stage 1 takes only the eight columns, because no tap can deliver a value of the same row that early. The crossbars of stages 2 to 4 take the previous stage's outputs and the eight taps.
 
@@ -89,7 +89,7 @@ Rows issue only while the output buffer has a credit, so the grid and the delay 
 Configuration and apply
 -----------------------
 
-Configuration frames reach the core domain through an eight-entry asynchronous FIFO with Gray pointers. The core executes one command a cycle. Writes go to the shadow set, and an apply copies the shadow set to the active set once the column buffer, its input path and the pipeline up to the output-buffer write are empty. The copy waits for both sets to be empty, not only for the reader to be idle, because a chunk that waits in the second set for credits still belongs to the old query. About 700 configuration bits exist at four cells a stage, held twice.
+Configuration frames reach the core domain through an eight-entry asynchronous FIFO with Gray pointers. The core executes one command a cycle. Writes go to the shadow set, and an apply copies the shadow set to the active set once the column buffer, its input path and the pipeline up to the output-buffer write are empty. The copy waits for both sets to be empty, not only for the reader to be idle, because a chunk that waits in the second set for credits still belongs to the old query. At five cells a stage 876 configuration bits exist, held twice.
 
 Reads are answered by the core and carried back to the ring node through a held response register and a toggle synchronizer with an acknowledge. The ring node keeps the address and answer of the latest accepted read and the count of reads still outstanding, and discards the answers to earlier reads. An accepted apply clears the arrived flag and marks every earlier read stale, so a status read from before the apply can never show ``applied`` afterwards.
 
@@ -118,7 +118,23 @@ All macros run on ``core_clk``. The 64x64 macro has separate read and write cloc
 Size
 ----
 
-``CELLS_PER_STAGE`` sets the size, from 3 to 5 with the throughput unchanged, and is chosen after the first synthesis to come nearest 50,000 cells (the figure ``logic_cells``: synthesized cells without buffers and ties). The plan's estimate at four cells a stage is about 47,500 cells, of which the grid is about 26,000 (two multipliers at about 5,000 each), with about 15,000 flops, all scanned.
+``CELLS_PER_STAGE`` sets the size, from 3 to 5 with the throughput unchanged, and was chosen after the first synthesis to come nearest 50,000 cells (the figure ``logic_cells``: synthesized cells without buffers and ties). The first synthesis of the whole block gave these counts (run record Trial synthesis and cell count, in runs/):
+
+=================== ======== ======== ========
+Unit                3        4        5
+=================== ======== ======== ========
+cbuf                7,288    7,799    7,165
+grid                13,583   18,325   23,088
+dchan               2,928    3,310    3,823
+rcarry              4,739    4,739    4,739
+ocbar               2,267    2,312    2,310
+obuf                4,393    4,593    4,724
+cfg                 3,085    4,126    5,198
+ring_node           1,167    1,182    1,250
+Total               39,484   46,430   52,331
+=================== ======== ======== ========
+
+Five cells a stage come nearest 50,000, so ``CELLS_PER_STAGE`` is 5. The grid came out smaller than the plan's 26,000 (a multiplier is about 2,900 cells, not 5,000), and the column buffer, row carry and output buffer larger, mostly because the kit's scan flop has only an inverted output.
 
 Floorplan
 ---------

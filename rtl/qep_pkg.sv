@@ -3,7 +3,7 @@
 package qep_pkg;
 
   // sizing
-  localparam int CELLS_PER_STAGE = 4;
+  localparam int CELLS_PER_STAGE = 5;
   localparam int STAGES = 4;
   localparam int COLUMNS = 8;
   localparam int LANES = 8;
