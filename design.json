@@ -57,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=alu",
+      "+test=sources",
+      "+test=lanes",
+      "+test=wholerow",
+      "+test=reload",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
