@@ -69,7 +69,7 @@ module qep_obuf (
   assign full = write_pointer == {!read_pointer[6], read_pointer[5:0]};
 
   // Issue is limited by credits, so a write never finds the buffer full.
-  assert property (@(posedge clk) disable iff (reset) !(station_write && full))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(station_write && full))
     else $error("output buffer written while full");
 
   // entry data in the macros
