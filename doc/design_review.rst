@@ -51,7 +51,7 @@ The plan was read against the statement of work by reviewers who had no part in 
      - About 3,000 crossbar and lane inputs could carry nothing useful (taps into stage 1, stage 4 into lanes).
      - low
      - Stage 1 takes only columns; lane sources are columns and stages 1 to 3.
-     - first synthesis count; interface specification, section Sources
+     - ``+test=alu``, ``+test=sources``; first synthesis count
    * - R9
      - Four output-buffer macros in one column need 112 um against a core about 106 um tall.
      - medium

@@ -126,7 +126,7 @@ Reply bits   Meaning
 15:0         its word if arrived, else 0
 ============ ================================================================================
 
-The refused flag is cleared by the reply that carries it, and by a ring reset. A core reset also sets it when accepted commands or a read's answer were still on their way to or from the core, so that no command is lost without a trace. It can then also be set for commands that the core executed just before the reset. Answers to reads other than the latest accepted one are discarded. An accepted apply clears the arrived flag and makes every earlier read's answer stale, so the first reply after an apply never shows an old status. Because a reply answers an earlier read, poll the status word with reads until a reply has arrived with the status address. An answer is back in the ring node three ``ring_clk`` edges after its read is accepted, and the core answers about one read in four ``ring_clk`` cycles. So a reply shows the previous read's answer only when that read went in at least four ``ring_clk`` cycles earlier, and reads sent on every cycle fill the FIFO and are refused.
+The refused flag is cleared by the reply that carries it, and by a ring reset. A core reset also sets it when accepted commands or a read's answer were still on their way to or from the core, so that no command is lost without a trace. It can then also be set for commands that the core executed just before the reset. Answers to reads other than the latest accepted one are discarded. An accepted apply clears the arrived flag and makes every earlier read's answer stale, so the first reply after an apply never shows an old status. Because a reply answers an earlier read, poll the status word with reads until a reply has arrived with the status address. An answer is back in the ring node four ``ring_clk`` edges after the edge at which its read frame is taken at the ring input, and the core answers about one read in four ``ring_clk`` cycles. So a reply shows the previous read's answer only when that read went in at least four ``ring_clk`` cycles earlier, and reads sent on every cycle fill the FIFO and are refused.
 
 Configuration words
 -------------------
@@ -141,7 +141,7 @@ Address                         Bits   Field
                                 2      write refused (sticky)
                                 3      framing error (sticky)
                                 11:8   ``N``
-``0x01`` control (write only)   2      1 clears write refused
+``0x01`` control (reads 0)      2      1 clears write refused
                                 3      1 clears framing error
 ``0x02`` predicate              3:0    source
                                 4      enable
@@ -273,6 +273,8 @@ Event                                                 Edge
 first ring frame taken after ``ring_rst_n`` rises      3 of ``ring_clk``
 first command accepted after ``core_rst_n`` rises     taken at the ring input at edge 2 of ``ring_clk``
 ===================================================== ==========================================
+
+In test mode (``scan_mode`` = 1) the pins drive the resets directly, so ``in_tready`` rises at edge 1 after ``core_rst_n`` rises and a beat is first accepted at edge 2.
 
 Each side of the FIFO is held in reset by its own reset and by the other side's reset synchronized into its domain, so a legal pulse on either pin empties both sides together and no command runs twice. A controller that sees the refused flag in a reply after a core reset loads the configuration again.
 
