@@ -13,12 +13,13 @@ progress = sed -u -n -e '/^[a-z][a-z ]*: /p' -e '/^ERROR\|^Error\|\[ERROR/p'
 run_synthesis = rm -rf $(BUILD)/1_synth_stages && $(SYNTH) tools/synth.tcl 2>&1 \
 	| tee $(BUILD)/1_synth.log | $(progress)
 
-# Layout stage $(1), from flow/$(1).tcl. A constraint whose objects all
-# go during the stage matches nothing from then on, so the stage fails.
+# Layout stage $(1), from flow/$(1).tcl, with its log named $(2) if given.
+# A constraint whose objects all go during the stage matches nothing from
+# then on, so the stage fails.
 run_layout = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 \
-	| tee $(BUILD)/$(1).log | $(progress) \
-	&& if grep -q '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(1).log; then \
-		grep '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(1).log | cut -c1-200; \
+	| tee $(BUILD)/$(or $(2),$(1)).log | $(progress) \
+	&& if grep -q '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(or $(2),$(1)).log; then \
+		grep '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(or $(2),$(1)).log | cut -c1-200; \
 		echo "$(1): constraints were dropped"; exit 1; fi
 
 # Equivalence of $(EQUIVALENCE_NETLIST) with the RTL. The check refuses a
