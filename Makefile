@@ -32,16 +32,23 @@ export BUILD_DIR := $(BUILD)
 export THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FUNC RTL_FILES
 
 include tools/tools.mk
+include tools/tests.mk
 
-.PHONY: all synth floorplan gpl place equivalence picture check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth floorplan gpl place cts groute route final gds signoff timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/3_1_gpl.def
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 equivalence: $(STAMPS)/equivalence_$(EQUIVALENCE_NAME).pass
 picture: $(BUILD)/3_place.png
+final-picture: $(BUILD)/6_final.png
 
 # Each stage depends on a stamp of its inputs' content. The stamp is
 # rewritten only when that content changes, so a stage reruns after an
@@ -89,6 +96,69 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.md5
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 	@test -f $@
 
+# clock trees, macro clocks hung early, setup and hold repair
+$(STAMPS)/cts.md5: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl $(SDC_FILES)
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
+	@$(call run_layout,cts)
+
+# global route with repair, then detailed route
+$(STAMPS)/groute.md5: $(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES)
+	$(stamp)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/groute.md5
+	@ROUTE_STEP=global $(call run_layout,route,global_route)
+
+$(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl $(SDC_FILES)
+	$(stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.md5
+	@ROUTE_STEP=detailed $(call run_layout,route,detailed_route)
+
+# fill, final checks, final views and timing on extracted parasitics
+$(STAMPS)/final.md5: $(BUILD)/5_route.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.md5
+	@$(call run_layout,finish)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	@test -f $@
+
+# GDS from the routed DEF with the cells' own layouts. The SRAM abstracts
+# have no layout, so they stay empty cells.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(STAMPS)/gds.md5: $(BUILD)/6_final.def scripts/gds.py
+	$(stamp)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.md5
+	@$(PYTHON_EXE) scripts/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram7_256x32|fakeregfile_64x64' \
+		--out $@ 2>&1 | tee $(BUILD)/gds.log
+
+# M7 bands and layers of the routed design
+check-layout: $(BUILD)/6_final.def
+	python3 scripts/check_floorplan.py --def $< --only bands,layers
+
+# Sign-off from a clean build to GDS, one run at a time on pinned cores,
+# and the quick timing checks between layouts
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds THREADS=$(THREADS)
+	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-layout
+
+timing-check: $(BUILD)/6_final.def
+	signoff run signoff/qep.toml --only slack,electrical,clocks --out build/signoff/qep-timing -j $(SIGNOFF_JOBS)
+
 # equivalence of the stitched netlist with the RTL
 $(STAMPS)/equivalence_$(EQUIVALENCE_NAME).md5: $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v $(RTL_FILES) \
 		$(EQUIVALENCE_INPUTS)
@@ -102,6 +172,11 @@ $(STAMPS)/equivalence_$(EQUIVALENCE_NAME).pass: $(STAMPS)/equivalence_$(EQUIVALE
 $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/picture.tcl
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl 2>&1 \
 		| tee $(BUILD)/picture.log | sed -n '/^picture: /p'
+
+# picture of the routed layout
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/picture.tcl
+	@PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl 2>&1 \
+		| tee $(BUILD)/final_picture.log | sed -n '/^picture: /p'
 
 # floorplan and scan targets on the placed design, and on a bad case
 check-floorplan: $(BUILD)/3_1_gpl.def

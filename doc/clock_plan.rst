@@ -64,4 +64,4 @@ The ``ring_clk`` tree reaches its registers at 83 to 85 ps at the slow corner. T
 
 Most hold buffers outside the ring domain sit on the scan inputs. The chains are stitched by location, so a flop's scan input is driven straight from its neighbour's output, and any skew between two neighbours on different leaves of the tree shows as a hold miss on that wire.
 
-On the routed layout with extracted parasitics, the sign-off clocks check reads SKEW ps of skew between registers on ``core_clk``, PORTSKEW ps at most between a register on a port path and the mean, and SLEW ps of clock pin slew at the typical corner.
+On the routed layout with extracted parasitics, the sign-off clocks check reads 33 ps of skew between registers on ``core_clk``, 12 ps at most between a register on a port path and the mean, and 27 ps of clock pin slew at the typical corner.

@@ -236,7 +236,7 @@ def def_via_shapes(tokens):
             if key == "RECT":
                 layer = tokens[i + 2]
                 points, i = read_points(tokens, i + 3)
-                (x1, y1), (x2, y2) = [(int(p[0]), int(p[1])) for p in points]
+                x1, y1, x2, y2 = [int(v) for p in points for v in p]
                 shapes[layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
                 continue
             if key == "LAYERS":
@@ -296,7 +296,7 @@ def read_routing(tokens, i, special, wires):
                 continue
             if word == "RECT":
                 points, i = read_points(tokens, i + 1)
-                (x1, y1), (x2, y2) = [(int(p[0]), int(p[1])) for p in points]
+                x1, y1, x2, y2 = [int(v) for p in points for v in p]
                 wires.append((layer, x1 + last[0], y1 + last[1], x2 + last[0], y2 + last[1], width))
                 continue
             if word == "(":
@@ -420,7 +420,7 @@ def read_def(path):
                     while tokens[at] != "(":
                         at += 1
                     points, at = read_points(tokens, at)
-                    (x1, y1), (x2, y2) = [(int(p[0]), int(p[1])) for p in points]
+                    x1, y1, x2, y2 = [int(v) for p in points for v in p]
                     port["shapes"].append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
                     i = at
                     continue
@@ -443,7 +443,7 @@ def read_def(path):
             while i < len(tokens):
                 if tokens[i] == "RECT":
                     points, i = read_points(tokens, i + 1)
-                    (x1, y1), (x2, y2) = [(int(p[0]), int(p[1])) for p in points]
+                    x1, y1, x2, y2 = [int(v) for p in points for v in p]
                     design["blockages"].append({"kind": kind, "layer": layer,
                                                 "rect": (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))})
                     continue
@@ -972,6 +972,39 @@ class Netlist:
         return self.domain(net) if net else "unclocked"
 
 
+def is_repeater(netlist, inst):
+    """A buffer, inverter or delay cell that repair may put into a chain."""
+    master = netlist.design["components"][inst]["master"]
+    return master.startswith(("BUF", "INV", "HB")) and len(netlist.signal_inputs(inst)) == 1
+
+
+def next_in_chain(netlist, net, index):
+    """The SI pins and scan_out[index] reached from a net through repeaters."""
+    targets = []
+    frontier = [net]
+    seen_nets = set()
+    for _ in range(12):
+        following = []
+        for current in frontier:
+            if current in seen_nets:
+                continue
+            seen_nets.add(current)
+            for inst, pin in netlist.loads.get(current, []):
+                if inst == "PIN":
+                    if pin == f"scan_out[{index}]":
+                        targets.append(("PIN", pin))
+                elif pin == "SI":
+                    targets.append((inst, pin))
+                elif is_repeater(netlist, inst):
+                    for out_pin, out in netlist.pin_net[inst].items():
+                        if netlist.driver.get(out) == (inst, out_pin):
+                            following.append(out)
+        frontier = following
+        if not frontier:
+            break
+    return targets
+
+
 def walk_chain(netlist, index):
     """The scan flops in order from scan_in[index] to scan_out[index], following SI pins."""
     start = netlist.design["pins"].get(f"scan_in[{index}]")
@@ -981,23 +1014,14 @@ def walk_chain(netlist, index):
     order = []
     seen = set()
     while True:
-        loads = netlist.loads.get(net, [])
-        scan = [inst for inst, pin in loads if pin == "SI"]
-        ports = [pin for inst, pin in loads if inst == "PIN"]
-        if f"scan_out[{index}]" in ports:
+        targets = next_in_chain(netlist, net, index)
+        if ("PIN", f"scan_out[{index}]") in targets:
             return order, True
-        if len(scan) > 1:
-            raise CheckError(f"chain {index} forks at net {net} into {len(scan)} SI pins")
-        if not scan:
-            buffers = [inst for inst, pin in loads
-                       if inst != "PIN" and len(netlist.signal_inputs(inst)) == 1]
-            for inst in buffers:
-                for pin, out in netlist.pin_net[inst].items():
-                    if netlist.driver.get(out) == (inst, pin) and (
-                            f"scan_out[{index}]" in [p for i, p in netlist.loads.get(out, []) if i == "PIN"]):
-                        return order, True
+        if len(targets) > 1:
+            raise CheckError(f"chain {index} forks at net {net} into {len(targets)} SI pins")
+        if not targets:
             return order, False
-        inst = scan[0]
+        inst = targets[0][0]
         if inst in seen:
             raise CheckError(f"chain {index} loops at {inst}")
         seen.add(inst)

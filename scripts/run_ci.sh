@@ -38,7 +38,11 @@ bad_floorplan_rejected() {
 mkdir -p build
 
 # function checks of the sign-off command
-check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function
+check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-function
+
+# two chained instances, and the same test on a bad ring node
+check ring-pair make ring-pair
+check ring-pair-rejects-bad-node make ring-pair-bad
 
 # flow through global placement
 check flow make gpl
