@@ -1,0 +1,117 @@
+# Project checks beside sign-off
+
+SIMULATOR ?= poppy
+CHECK_THREADS ?= 4
+CHECKS ?= $(BUILD)/checks
+
+# Stop any run that hangs, which counts as a failure
+CHECK_TIMEOUT ?= 600
+
+# The checks take what the flow has built and never start a layout stage,
+# so each one fails when its input is missing. Each bad case passes only
+# when its check fails for the planted fault.
+
+first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad check-vt check-vt-bad check-port-clocks check-port-clocks-bad \
+	bus-plan bus-plan-bad
+
+# Scan shift through every chain of a stitched netlist $(1), the final one
+# once it exists, logged to $(2). Chains invert at every flop, and the
+# bench expects that.
+SCAN_NETLIST ?= $(call first_built,$(BUILD)/6_final.v $(BUILD)/3_1_gpl.v)
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+run_scan_sim = mkdir -p $(CHECKS) && start=$$SECONDS \
+	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/cells.v \
+		--file-list $(CHECKS)/cells.f \
+	&& python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --plusargs $(CHECKS)/scan_chains.f \
+	&& echo "scan sim: simulating $(1)" \
+	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) --top scan_shift_tb -f $(CHECKS)/cells.f -f $(CHECKS)/scan_chains.f \
+		$(1) tests/scan_shift_tb.sv 2>&1 | tee $(CHECKS)/$(2).log \
+	&& grep -q '^SCAN PASS' $(CHECKS)/$(2).log \
+	&& echo "scan sim: passed in $$((SECONDS - start)) s"
+
+scan-sim:
+	@$(call run_scan_sim,$(SCAN_NETLIST),scan_sim)
+
+# the same on a copy of the netlist in which chain 7 skips a flop
+scan-sim-bad:
+	@mkdir -p $(CHECKS)
+	@python3 tests/cases/scan_link_skipped.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 7 \
+		--out $(CHECKS)/scan_link_skipped.v
+	@if $(call run_scan_sim,$(CHECKS)/scan_link_skipped.v,scan_sim_bad); then \
+		echo "scan sim: a chain that skips a flop passed"; exit 1; fi
+	@grep -Eq 'FAIL chain +7 is listed' $(CHECKS)/scan_sim_bad.log
+	@echo "scan sim: the netlist with a skipped flop fails as it must"
+
+# Four-state run of the RTL $(1) from all X through both resets and some
+# traffic, logged to $(2)
+run_xcheck = mkdir -p $(CHECKS) && start=$$SECONDS \
+	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) --top xprop_tb models/*.v $(1) tests/xprop_tb.sv 2>&1 \
+		| tee $(CHECKS)/$(2).log \
+	&& grep -q '^XCHECK PASS' $(CHECKS)/$(2).log \
+	&& echo "xcheck: passed in $$((SECONDS - start)) s"
+
+xcheck:
+	@$(call run_xcheck,$(RTL_FILES),xcheck)
+
+# the same on a copy of the RTL without the reset of out_tlast
+xcheck-bad:
+	@python3 tests/cases/reset_removed.py --out $(CHECKS)/reset_removed
+	@if $(call run_xcheck,-f $(CHECKS)/reset_removed/rtl.f,xcheck_bad); then \
+		echo "xcheck: the RTL without the reset of out_tlast passed"; exit 1; fi
+	@grep -q 'FAIL at .* out_tlast is unknown' $(CHECKS)/xcheck_bad.log
+	@echo "xcheck: the RTL without the reset of out_tlast fails as it must"
+
+# SLVT share of the final or placed design
+VT_DESIGN ?= $(call first_built,$(BUILD)/6_final.def $(BUILD)/3_place.def $(BUILD)/3_1_gpl.def)
+
+check-vt:
+	@python3 scripts/check_vt.py $(VT_DESIGN)
+
+check-vt-bad:
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.def | tee $(CHECKS)/check_vt_bad.log; then \
+		echo "check vt: a design with 30% SLVT passed"; exit 1; fi
+	@grep -q 'FAIL SLVT is 30.0% of cells' $(CHECKS)/check_vt_bad.log
+	@echo "check vt: the design with 30% SLVT fails as it must"
+
+# Layout check $(1) on database $(2), reporting to $(3), in the layout tool
+# with the thread count pinned
+run_check = mkdir -p $(CHECKS) && CHECK_DATABASE=$(2) CHECK_REPORT=$(3) CHECK_SCRATCH=$(CHECKS) \
+	THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+	scripts/$(1).tcl 2>&1 | tee $(CHECKS)/$(4).log | $(progress)
+
+# Clock latency and skew at the port registers, for the documents. The
+# sign-off judges this skew, so the check fails only when it cannot run.
+PORT_CLOCKS_DATABASE ?= $(call first_built,$(BUILD)/6_final.odb $(BUILD)/4_cts.odb)
+PORT_CLOCKS_REPORT ?= $(BUILD)/port_clocks.rpt
+
+check-port-clocks:
+	@$(call run_check,port_clocks,$(PORT_CLOCKS_DATABASE),$(PORT_CLOCKS_REPORT),port_clocks)
+
+check-port-clocks-bad:
+	@if $(call run_check,port_clocks,tests/cases/not_a_database.odb,$(CHECKS)/port_clocks_bad.rpt,port_clocks_bad); \
+		then echo "port clocks: a file that is no database passed"; exit 1; fi
+	@grep -q 'ORD-0054' $(CHECKS)/port_clocks_bad.log
+	@echo "port clocks: the file that is no database fails as it must"
+
+# Worst slack and layers of the long buses at the slow corner
+BUS_DATABASE ?= $(call first_built,$(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb)
+BUS_LIST ?= scripts/buses.tcl
+BUS_REPORT ?= $(BUILD)/bus_slack.rpt
+export BUS_LIST
+
+bus-plan:
+	@$(call run_check,bus_slack,$(BUS_DATABASE),$(BUS_REPORT),bus_slack)
+
+# the same with a bus list that names a register the netlist lacks
+bus-plan-bad: BUS_LIST = tests/cases/buses_unmatched.tcl
+bus-plan-bad:
+	@if $(call run_check,bus_slack,$(BUS_DATABASE),$(CHECKS)/bus_slack_bad.rpt,bus_slack_bad); then \
+		echo "bus slack: a bus list with an unknown register passed"; exit 1; fi
+	@grep -q 'row_station.* matches nothing' $(CHECKS)/bus_slack_bad.log
+	@echo "bus slack: the bus list with an unknown register fails as it must"
