@@ -33,6 +33,7 @@ export THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FUNC RTL_FILES
 
 include tools/tools.mk
 include tools/tests.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan gpl place cts groute route final gds signoff timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
 all: place

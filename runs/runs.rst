@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at the slow corner in ps, with ideal clocks before the clock tree; hold is the worst hold slack in ps after the stage's repair. Area is the standard-cell area in um2 with fill and taps left out. A dash means the stage did not produce the figure.
+One row a run that decided something. Slack is setup at the slow corner in ps, with ideal clocks before the clock tree and propagated clocks after it; hold is the worst hold slack in ps after the stage's repair. Area is the standard-cell area in um2 with fill and taps left out. A dash means the stage did not produce the figure.
 
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
 Run                    Commit     Stage reached WNS    TNS    Hold   Overflow DRC   Area     Record
@@ -10,4 +10,7 @@ synth-cells-3          002127d    synthesis     --     --     --     --       --
 synth-cells-4          002127d    synthesis     --     --     --     --       --    7,156    Trial synthesis and cell count
 synth-cells-5          002127d    synthesis     --     --     --     --       --    8,087    Trial synthesis and cell count
 place-1                d363adc    placement     +31    0      -110   --       --    9,636    First placement at five cells a stage
+route-1                a61e303    routing       +34    0      +5.8   0        0     10,838   Clock tree and routing
+route-2                a61e303    routing       +45    0      +3.4   0        0     10,670   Clock tree and routing
+route-3                a61e303    routing       +45    0      +6.6   0        0     10,759   Clock tree and routing
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================

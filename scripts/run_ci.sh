@@ -47,6 +47,14 @@ check ring-pair-rejects-bad-node make ring-pair-bad
 # flow through global placement
 check flow make gpl
 
+# scan shift through every chain, four-state reset check, Vt share, each with its bad input
+check scan-sim make scan-sim
+check scan-sim-rejects-bad-chain make scan-sim-bad
+check xcheck make xcheck
+check xcheck-rejects-missing-reset make xcheck-bad
+check vt make check-vt
+check vt-rejects-slvt-heavy make check-vt-bad
+
 # equivalence of the placed netlist with the RTL
 check equivalence make equivalence
 
