@@ -35,7 +35,7 @@ include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan gpl place cts groute route final gds signoff timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth floorplan gpl place cts groute route final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -155,7 +155,11 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds THREADS=$(THREADS)
 	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-layout
+	$(MAKE) own-checks
+
+# The project's own checks beside the sign-off command, on the final layout
+own-checks: $(BUILD)/6_final.def
+	$(MAKE) check-layout scan-sim xcheck check-vt check-port-clocks bus-plan ring-pair EQUIVALENCE_NETLIST=$(BUILD)/6_final.v equivalence
 
 timing-check: $(BUILD)/6_final.def
 	signoff run signoff/qep.toml --only slack,electrical,clocks --out build/signoff/qep-timing -j $(SIGNOFF_JOBS)
