@@ -139,7 +139,12 @@ Five cells a stage come nearest 50,000, so ``CELLS_PER_STAGE`` is 5. The grid ca
 Floorplan
 ---------
 
-Data flows west to east. The outline is sized from the plan's area and fixed from the measured area at RTL freeze.
+Data flows west to east. The outline was sized from the plan's area and is now fixed from the measured area at RTL freeze.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at five cells a stage. The scan netlist of commit ``d363adc`` measured 9,240 um2 of standard cells and 7,491 um2 of macros at the floorplan, so 52% utilization in a 2.5:1 rectangle gives a core and die of 283.5 um by 113.4 um (32,149 um2), a whole number of rows and sites. Later RTL changes cite a report, a review finding or a failing test.
 
 ======================== ================================================================
 Quantity                 Derivation

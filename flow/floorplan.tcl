@@ -40,8 +40,8 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area
 
 # Size a 2.5:1 core at 52% utilization, at least 100 um tall. The height
 # is a whole number of rows and the width a whole number of sites.
-# Replace the computed outline by fixed figures {width height} at RTL freeze.
-set frozen_outline {}
+# The outline is frozen at RTL freeze from the measured area of commit d363adc.
+set frozen_outline {283.500 113.400}
 set row_height 0.270
 set site_width 0.054
 if {[llength $frozen_outline]} {
