@@ -23,12 +23,17 @@ if {[llength $bands] < 2} {
   error "pdn: expected M7 bands from the floorplan, found [llength $bands]"
 }
 
-# Centre one pair of M7 straps between each two bands, at the bands' pitch
+# Centre three pairs of M7 straps between each two bands, at the bands'
+# pitch. One pair a gap dropped 5.7% at the output-buffer macros (run
+# signoff-1), and the kit allows M7 no wider than 0.544 um.
 set m7_width 0.544
 set m7_spacing 0.544
+set m7_pairs 3
+set pair_span [expr {2 * $m7_width + $m7_spacing}]
+set group_span [expr {$m7_pairs * $pair_span + ($m7_pairs - 1) * $m7_spacing}]
 set band_pitch [expr {double([lindex $bands 1 0] - [lindex $bands 0 0]) / $dbu}]
 set gap_centre [expr {double([lindex $bands 0 1] + [lindex $bands 1 0]) / 2 / $dbu}]
-set m7_offset [expr {$gap_centre - $m7_spacing / 2 - $m7_width}]
+set m7_offset [expr {$gap_centre - $group_span / 2}]
 while {$m7_offset - $band_pitch > 0} {
   set m7_offset [expr {$m7_offset - $band_pitch}]
 }
@@ -40,9 +45,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
+for {set pair 0} {$pair < $m7_pairs} {incr pair} {
+  set offset [expr {$m7_offset + $pair * ($pair_span + $m7_spacing)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -58,4 +66,4 @@ define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeregfile_64x64} -
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-puts [format "pdn: M7 straps every %.2f um from %.2f um, between the bands" $band_pitch $m7_offset]
+puts [format "pdn: %d pairs of M7 straps every %.2f um from %.2f um, between the bands" $m7_pairs $band_pitch $m7_offset]

@@ -84,12 +84,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in both clock domains"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan mode the reset pins bypass the synchronizers and are held inactive while shifting"
-
 # scan is stitched into the placed netlist
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
