@@ -23,7 +23,7 @@ Clock pin slew                                  70 ps at the slow corner, for 60
 Macro clock pins                                at least 40 ps ahead of the register mean, slow corner
 =============================================== ================================================
 
-The port budgets of the constraints count from the mean register latency (the sign-off helper ``at_mean_arrival``), so a register on a port path that is clocked away from the mean moves its port's budget by the same amount. Once the tree is built, the flow sets ``clock_tree_built`` and reads the constraints again, so that each budget refers to the register nearest the mean before setup and hold are repaired.
+The port budgets of the constraints count from the mean register latency (the sign-off procedure ``at_mean_arrival``), so a register on a port path that is clocked away from the mean moves its port's budget by the same amount. Once the tree is built, the flow sets ``clock_tree_built`` and reads the constraints again, so that each budget refers to the register nearest the mean before setup and hold are repaired.
 
 Macro clocks
 ------------

@@ -190,6 +190,11 @@ Clock plan
 
 ``core_clk`` enters at the middle of the south edge and feeds a balanced tree to the flops, the clock gates and the 32 macro clock pins, which are scheduled early against the registers that drive them. ``ring_clk`` feeds only the ring node and the FIFO's write side. Vt is RVT by default, with LVT and SLVT used by repair, and SLVT is at most 28% of cells.
 
+GDS
+---
+
+The GDS is streamed from the final DEF with the platform's layer map and the kit's cell layouts, keeping every cell as an instance. The SRAM macros have only abstract views, so the merge writes each of them as an empty cell under its own name, with its 24 instances in place. Their metal is therefore missing from the GDS, and the sign-off's DRC and LVS treat them as black boxes at their LEF pins.
+
 Test
 ----
 
