@@ -43,7 +43,10 @@ while {$m7_offset - $band_pitch > 0} {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um give each macro's M4 pins twice the V4 and V5
+# cuts that a 5.4 um pitch gave, which left 12 mV inside the delay-channel
+# macros (run signoff-2).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 for {set pair 0} {$pair < $m7_pairs} {incr pair} {
   set offset [expr {$m7_offset + $pair * ($pair_span + $m7_spacing)}]
