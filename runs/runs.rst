@@ -13,4 +13,6 @@ place-1                d363adc    placement     +31    0      -110   --       --
 route-1                a61e303    routing       +34    0      +5.8   0        0     10,838   Clock tree and routing
 route-2                a61e303    routing       +45    0      +3.4   0        0     10,670   Clock tree and routing
 route-3                a61e303    routing       +45    0      +6.6   0        0     10,759   Clock tree and routing
+signoff-1              e5d39e5    sign-off      +45    0      +6.6   0        0     10,759   First whole sign-off
+signoff-2              7e03226    sign-off      +74    0      +7.4   0        0     10,808   Second whole sign-off
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
