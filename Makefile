@@ -154,8 +154,7 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds THREADS=$(THREADS)
-	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # The project's own checks beside the sign-off command, on the final layout
 own-checks: $(BUILD)/6_final.def
