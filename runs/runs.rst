@@ -15,4 +15,5 @@ route-2                a61e303    routing       +45    0      +3.4   0        0 
 route-3                a61e303    routing       +45    0      +6.6   0        0     10,759   Clock tree and routing
 signoff-1              e5d39e5    sign-off      +45    0      +6.6   0        0     10,759   First whole sign-off
 signoff-2              7e03226    sign-off      +74    0      +7.4   0        0     10,808   Second whole sign-off
+signoff-3              078a0e3    sign-off      +55    0      +7.2   0        0     10,778   Third whole sign-off
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
