@@ -13,8 +13,8 @@ CHECK_TIMEOUT ?= 600
 
 first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad check-vt check-vt-bad check-port-clocks check-port-clocks-bad \
-	bus-plan bus-plan-bad
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad check-vt check-vt-bad \
+	check-port-clocks check-port-clocks-bad bus-plan bus-plan-bad
 
 # Scan shift through every chain of a stitched netlist $(1), the final one
 # once it exists, logged to $(2). Chains invert at every flop, and the
@@ -115,3 +115,44 @@ bus-plan-bad:
 		echo "bus slack: a bus list with an unknown register passed"; exit 1; fi
 	@grep -q 'row_station.* matches nothing' $(CHECKS)/bus_slack_bad.log
 	@echo "bus slack: the bus list with an unknown register fails as it must"
+
+# The same four-state run on a netlist $(1), with the kit's cell models and
+# without timing, logged to $(2). Every clock gate of the netlist must be
+# watched, and scan_out is only reported.
+XCHECK_NETLIST ?= $(BUILD)/6_final.v
+
+xcheck_gate_count = grep -cE '^ *ICGx[0-9]+\w* ' $(1) || { echo "xcheck: FAIL no clock gate in $(1)" >&2; false; }
+
+run_xcheck_gates = mkdir -p $(CHECKS) && start=$$SECONDS \
+	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/xcheck_cells.v \
+		--file-list $(CHECKS)/xcheck_cells.f \
+	&& gates=$$($(call xcheck_gate_count,$(1))) \
+	&& echo "xcheck: simulating $(1) with $$gates clock gates" \
+	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) --top xprop_tb -f $(CHECKS)/xcheck_cells.f $(1) tests/xprop_tb.sv \
+		+netlist +clock_gates=$$gates 2>&1 | tee $(CHECKS)/$(2).log \
+	&& grep -q '^XCHECK PASS' $(CHECKS)/$(2).log \
+	&& echo "xcheck: passed in $$((SECONDS - start)) s"
+
+xcheck-gates:
+	@$(call run_xcheck_gates,$(XCHECK_NETLIST),xcheck_gates)
+
+# the same on two copies of the netlist, one without the reset of
+# out_tvalid and one without the reset term of the active-set clock gate
+xcheck-gates-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(XCHECK_NETLIST) \
+		--out $(CHECKS)/xcheck_cells.v --file-list $(CHECKS)/xcheck_cells.f
+	@python3 tests/cases/reset_cut.py --netlist $(XCHECK_NETLIST) --models $(CHECKS)/xcheck_cells.f \
+		--register u_obuf.out_tvalid --out $(CHECKS)/reset_cut_valid.v
+	@python3 tests/cases/reset_cut.py --netlist $(XCHECK_NETLIST) --models $(CHECKS)/xcheck_cells.f \
+		--register u_cfg.u_active_gate.u_icg --out $(CHECKS)/reset_cut_gate.v
+	@if $(call run_xcheck_gates,$(CHECKS)/reset_cut_valid.v,xcheck_gates_bad_valid); then \
+		echo "xcheck: the netlist without the reset of out_tvalid passed"; exit 1; fi
+	@grep -q 'FAIL at .* out_tvalid is unknown' $(CHECKS)/xcheck_gates_bad_valid.log
+	@echo "xcheck: the netlist without the reset of out_tvalid fails as it must"
+	@if $(call run_xcheck_gates,$(CHECKS)/reset_cut_gate.v,xcheck_gates_bad_gate); then \
+		echo "xcheck: the netlist without the reset of the active-set clock gate passed"; exit 1; fi
+	@grep -q 'FAIL at .* enable of clock gate .*u_cfg\.u_active_gate\.u_icg is unknown' \
+		$(CHECKS)/xcheck_gates_bad_gate.log
+	@echo "xcheck: the netlist without the reset of the active-set clock gate fails as it must"

@@ -26,3 +26,62 @@ ring-pair-bad:
 	@echo "ring pair: the bad node fails as it must"
 
 .PHONY: ring-pair ring-pair-bad
+
+# Read-to-buffer latency of every bench run in a sign-off output, with the
+# offset between the ports and the macro pins checked on the RTL
+LATENCY_DIR ?= $(BUILD)/latency
+LATENCY_SIGNOFF ?= build/signoff/qep
+LATENCY_RUN ?=
+LATENCY_COMMIT ?=
+LATENCY_REPORT ?= runs/latency.rst
+LATENCY_THREADS ?= 4
+LATENCY_TIMEOUT ?= 600
+LATENCY_LOGS := bench coverage mutants/bench0 gatesim activity
+LATENCY_CUT_LOG := bench/run.test=workload.log
+
+# offset check logged to $(1), with more arguments from the file $(2)
+run_latency_offset = mkdir -p $(LATENCY_DIR) \
+	&& printf '%s\n' $(abspath $(RTL_FILES) $(SIMULATION_MODELS) tb/qep_model.sv tests/latency_offset_tb.sv) \
+		> $(LATENCY_DIR)/files.f \
+	&& echo "latency offset: simulating the RTL with tagged rows$(if $(2), and $(2))" \
+	&& cd $(LATENCY_DIR) && timeout $(LATENCY_TIMEOUT) $(SIMULATOR) sim -f files.f $(if $(2),-f $(abspath $(2))) \
+		--top latency_offset_tb --timescale 1ns/1ps --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS) \
+		--seed 1 2>&1 | tee $(1).log | grep -E '^OFFSET|FAIL'
+
+latency-offset:
+	@$(call run_latency_offset,offset)
+	@grep -q '^OFFSET PASS' $(LATENCY_DIR)/offset.log
+
+# the same check told to expect 4 cycles
+latency-offset-bad:
+	@if $(call run_latency_offset,offset_bad,tests/cases/latency_offset_wrong.f); then \
+		echo "latency offset: the check told to expect 4 cycles passed"; exit 1; fi
+	@grep -q 'less the macro interval 21 is 5, expected offset 4' $(LATENCY_DIR)/offset_bad.log
+	@echo "latency offset: the check told to expect 4 cycles fails as it must"
+
+latency-report: latency-offset latency-offset-bad
+	@if [ -z "$(LATENCY_RUN)" ]; then echo "latency report: FAIL give the sign-off run's name in LATENCY_RUN"; exit 1; fi
+	@python3 scripts/latency_report.py --signoff $(LATENCY_SIGNOFF) --run $(LATENCY_RUN) \
+		$(if $(LATENCY_COMMIT),--commit $(LATENCY_COMMIT)) --offset-log $(LATENCY_DIR)/offset.log \
+		--offset-bad-log $(LATENCY_DIR)/offset_bad.log --out $(LATENCY_REPORT)
+
+# the same on a copy of the bench logs in which one log is cut off
+latency-report-bad: latency-offset
+	@rm -rf $(LATENCY_DIR)/signoff_bad && mkdir -p $(LATENCY_DIR)/signoff_bad
+	@cd $(LATENCY_SIGNOFF) && find $(LATENCY_LOGS) -name '*.log' -print0 \
+		| xargs -0 cp --parents -t $(abspath $(LATENCY_DIR))/signoff_bad
+	@sed -i -f tests/cases/latency_log_truncated.sed '$(LATENCY_DIR)/signoff_bad/$(LATENCY_CUT_LOG)'
+	@if cmp -s '$(LATENCY_SIGNOFF)/$(LATENCY_CUT_LOG)' '$(LATENCY_DIR)/signoff_bad/$(LATENCY_CUT_LOG)'; then \
+		echo "latency report: the bad input left the log unchanged"; exit 1; fi
+	@echo "latency report: reading the logs with $(LATENCY_CUT_LOG) cut off"
+	@if python3 scripts/latency_report.py --signoff $(LATENCY_DIR)/signoff_bad --run bad --offset-log $(LATENCY_DIR)/offset.log \
+		--out $(LATENCY_DIR)/latency_bad.rst > $(LATENCY_DIR)/report_bad.log 2>&1; then \
+		echo "latency report: a cut-off log passed"; exit 1; fi
+	@grep 'FAIL' $(LATENCY_DIR)/report_bad.log
+	@grep -q "run.test=workload.log: ends before the bench's verdict" $(LATENCY_DIR)/report_bad.log
+	@if grep 'FAIL .*\.log' $(LATENCY_DIR)/report_bad.log | grep -v -F '$(LATENCY_CUT_LOG)'; then \
+		echo "latency report: other logs failed too"; exit 1; fi
+	@test ! -e $(LATENCY_DIR)/latency_bad.rst
+	@echo "latency report: the cut-off log fails as it must"
+
+.PHONY: latency-offset latency-offset-bad latency-report latency-report-bad
