@@ -18,3 +18,34 @@ Equivalence of the final netlist passed
 The bus slacks of this layout, at the slow corner with extracted parasitics, were within 20 ps of those of route-3 that the bus plan gives. The tightest hops were the tap bus (+119.8 ps), the stage-to-stage bus (+156.4 ps) and ``out_tready`` to the output registers (+97.9 ps).
 
 The scan shift simulation runs without cell delays, so it shows connectivity, length and polarity, not shift timing, which the sign-off times in the shift mode. The four-state check covers the RTL with one traffic pattern and one power-up reset.
+
+Four-state check of the final netlist
+-------------------------------------
+
+``make xcheck-gates`` runs the bench of the four-state reset check on the routed netlist, with the kit's cell models and without specify paths, so the cells have no delays. It watches what the RTL run watches (``in_tready``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``ring_out_valid`` and the hop count and opcode in bits 31:24 of ``ring_out_data``) and both enable pins (ENA and SE) of every clock gate. A clock gate is sampled at each falling edge of its clock, when its latch opens, from the third rising edge after both resets are pulled low. The bench counts the clock gates it watches and stops unless that count equals the number of clock gates in the netlist.
+
+It ran on a copy of the final netlist of run signoff-3 (``make xcheck-gates XCHECK_NETLIST=...``, 4 threads) and passed in 14 to 19 s over repeated runs, in 0.6 GB. All 97 clock gates were watched, with 135,315 enable samples, and 768 beats, 3 chunk ends and 7 ring frames came out. No watched signal was unknown after the resets. The RTL run, which now watches the same 97 clock gates and ring bits, passed as well. ``make own-checks`` was not run again.
+
+The only unknowns that the netlist shows and the RTL does not are on ``scan_out``. In the RTL ``scan_out`` is tied to 0, because the chains are stitched after synthesis. In the netlist each bit comes from the last flop of its chain, and 14 of the 16 chains end in a register without a reset, which stays unknown until traffic loads it. ``scan_out`` carries nothing in functional mode, so the netlist run reports it and does not judge it. Chains 3 and 15 end in registers with a reset and were never unknown.
+
+====================================== ============== ===================================================================
+Bits                                   Unknown until  Last register of the chain
+====================================== ============== ===================================================================
+``scan_out[0]``, ``scan_out[1]``       4 ns           column-buffer SRAM address (``u_cbuf.memory_address``), loaded one edge after the reset reaches it
+``scan_out[4]``                        36 ns          held read answer (``u_ring_node.response_held_data``), loaded by the first read
+``scan_out[2]``, ``[5]`` to ``[12]``   315 to 320 ns  grid and row-carry data (``u_grid``, ``u_rcarry``), loaded by the first chunk's rows
+``scan_out[13]``, ``scan_out[14]``     389, 331 ns    output-buffer entry flag and ``out_tdata[2]`` (``u_obuf``), loaded by the first beats
+====================================== ============== ===================================================================
+
+``make xcheck-gates-bad`` runs the same check on two copies of the netlist, each with one reset input tied to its inactive level, and passes only when both fail with the expected message. It passed in 19 to 22 s.
+
+================================================== ==========================================================================================================
+Fault in the copy                                  Result
+================================================== ==========================================================================================================
+reset input of the D-pin gate of ``out_tvalid``    ``FAIL at 4.0 ns: out_tvalid is unknown``
+reset input of the active-set clock gate's enable  ``FAIL at 4.0 ns: enable of clock gate xprop_tb.dut.u_cfg.u_active_gate.u_icg is unknown (ENA x, SE 0)``
+================================================== ==========================================================================================================
+
+The second fault leaves the enable as ``copy`` alone, where the design has ``copy || reset``, and also takes the reset from the apply-pending bit, which shares that gate.
+
+The netlist run has no cell delays, so it cannot show a glitch on an enable or an unknown that comes from timing. Like the RTL run, it covers one traffic pattern and one power-up reset, and it does not watch ``out_tdata`` or bits 23:0 of ``ring_out_data``.

@@ -38,6 +38,14 @@ module xprop_tb;
   int frames_seen = 0;
   int unsigned random_state = 32'h2545f491;
 
+  // netlist run, clock gate watch and scan_out record
+  bit netlist_run = 1'b0;
+  int clock_gates_expected = 0;
+  int clock_gates_watched = 0;
+  longint enable_samples = 0;
+  bit resets_applied = 1'b0;
+  realtime scan_out_unknown_last [16];
+
   qep dut (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
@@ -95,7 +103,9 @@ module xprop_tb;
       ring_edges_after_reset++;
 
   // Check the control outputs between edges, once the reset has reached
-  // them at the third edge of their clock
+  // them at the third edge of their clock. In the netlist scan_out comes
+  // from the last flop of each chain, which may hold row data without a
+  // reset, so there it is only reported at the end.
   always @(negedge core_clk) begin
     if (core_edges_after_reset >= 3) begin
       if ($isunknown(in_tready))
@@ -106,14 +116,23 @@ module xprop_tb;
         fail("out_tlast is unknown");
       if ($isunknown(out_tuser))
         fail($sformatf("out_tuser is %b", out_tuser));
-      if ($isunknown(scan_out))
+      if (!netlist_run && $isunknown(scan_out))
         fail($sformatf("scan_out is %h", scan_out));
+      for (int chain = 0; chain < 15; chain++)
+        if ($isunknown(scan_out[chain]))
+          scan_out_unknown_last[chain] = $realtime;
     end
   end
 
   always @(negedge ring_clk) begin
-    if (ring_edges_after_reset >= 3 && $isunknown(ring_out_valid))
-      fail("ring_out_valid is unknown");
+    if (ring_edges_after_reset >= 3) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      if ($isunknown(ring_out_data[31:24]))
+        fail($sformatf("ring_out_data[31:24] (hop and opcode) is %b", ring_out_data[31:24]));
+      if ($isunknown(scan_out[15]))
+        scan_out_unknown_last[15] = $realtime;
+    end
   end
 
   // Count output beats and chunk ends
@@ -168,6 +187,9 @@ module xprop_tb;
   endtask
 
   initial begin
+    netlist_run = $test$plusargs("netlist");
+    void'($value$plusargs("clock_gates=%d", clock_gates_expected));
+
     // Hold the design's assertions until the reset has acted, since an
     // unknown reset does not disable them
     $assertoff;
@@ -179,6 +201,16 @@ module xprop_tb;
       $display("xcheck: FAIL the outputs are known before any reset, so the run did not start from X");
       $display("XCHECK FAIL");
       $error("no four-state start");
+      $finish;
+    end
+
+    // Stop unless every clock gate of the netlist is watched
+    $display("xcheck: simulating the %s, watching %0d clock gate enables", netlist_run ? "netlist" : "RTL",
+             clock_gates_watched);
+    if (clock_gates_watched == 0 || (clock_gates_expected > 0 && clock_gates_watched != clock_gates_expected)) begin
+      $display("xcheck: FAIL %0d clock gates watched, %0d expected", clock_gates_watched, clock_gates_expected);
+      $display("XCHECK FAIL");
+      $error("clock gates not watched");
       $finish;
     end
 
@@ -194,6 +226,7 @@ module xprop_tb;
     scan_mode = 1'b0;
     core_edges_after_reset = 0;
     ring_edges_after_reset = 0;
+    resets_applied = 1'b1;
     $display("xcheck: both resets low at %0.1f ns", $realtime);
 
     wait (core_edges_after_reset >= 3 && ring_edges_after_reset >= 3);
@@ -250,8 +283,48 @@ module xprop_tb;
     repeat (40) @(negedge core_clk);
     $display("xcheck: %0d beats and %0d chunk ends out, %0d ring frames out, by %0.1f ns", beats_seen, ends_seen,
              frames_seen, $realtime);
+    $display("xcheck: %0d clock gate enable samples, none unknown", enable_samples);
+    if (netlist_run) begin
+      for (int chain = 0; chain < 16; chain++)
+        if (scan_out_unknown_last[chain] > 0.0)
+          $display("xcheck: scan_out[%0d] unknown until %0.1f ns, not judged", chain, scan_out_unknown_last[chain]);
+    end
     $display("XCHECK PASS");
     $finish;
   end
 
 endmodule
+
+// Check both enable pins of a clock gate at every falling clock edge, when
+// its latch opens, from the third rising edge of its clock after both
+// resets are pulled low
+module xprop_clock_gate_watch (
+  input CLK,
+  input ENA,
+  input SE
+);
+
+  string gate_name;
+  int edges_after_reset = 0;
+
+  initial begin
+    gate_name = $sformatf("%m");
+    gate_name = gate_name.substr(0, gate_name.len() - 7);
+    xprop_tb.clock_gates_watched++;
+  end
+
+  always @(posedge CLK)
+    if (xprop_tb.resets_applied)
+      edges_after_reset++;
+
+  always @(negedge CLK) begin
+    if (edges_after_reset >= 3) begin
+      xprop_tb.enable_samples++;
+      if ($isunknown({ENA, SE}))
+        xprop_tb.fail($sformatf("enable of clock gate %s is unknown (ENA %b, SE %b)", gate_name, ENA, SE));
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R xprop_clock_gate_watch watch (.CLK(CLK), .ENA(ENA), .SE(SE));
