@@ -194,3 +194,193 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views
+
+# Views of the final layout for the chip, each checked as it is written.
+# Every input can be pointed elsewhere, for example at a copy of a run.
+VIEWS_DATABASE ?= $(BUILD)/6_final.odb
+VIEWS_DEF ?= $(BUILD)/6_final.def
+VIEWS_NETLIST ?= $(BUILD)/6_final.v
+VIEWS_SPEF ?= $(BUILD)/6_final.spef
+VIEWS_GDS ?= $(BUILD)/6_final.gds
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEWS_COMMITTED ?= views
+STA ?= sta
+
+# The views name the latest sign-off run of the run table unless told
+VIEWS_RUN ?= $(or $(lastword $(shell sed -n 's/^\(signoff-[0-9]*\) .*/\1/p' runs/runs.rst)),unrecorded)
+
+VIEWS_LEF := $(VIEWS_DIR)/qep.lef
+VIEWS_METAL_LEF := $(VIEWS_DIR)/qep_metal.lef
+VIEWS_CORNERS := ss ff
+VIEWS_MODES := func shift
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qep_$(corner).lib)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/qep_$(mode).sdc)
+VIEWS_MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
+
+include tools/views.mk
+
+.PHONY: views views-copy check-views-lef check-views-lef-bad check-views-lib check-views-lib-bad \
+	check-views-sdc check-views-sdc-bad
+
+views: check-views-lef check-views-lib check-views-sdc $(VIEWS_GDS) $(VIEWS_NETLIST) $(VIEWS_SPEF)
+	@echo "views: run $(VIEWS_RUN), written and checked in $(VIEWS_DIR)"
+	@cat $(VIEWS_DIR)/*.time
+	@echo "views: GDS $(VIEWS_GDS), netlist $(VIEWS_NETLIST), SPEF $(VIEWS_SPEF)"
+
+# copy the abstract and the models into the project for a commit
+views-copy: views
+	@mkdir -p $(VIEWS_COMMITTED)
+	@cp $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_COMMITTED)/
+	@echo "views: $(notdir $(VIEWS_LEF) $(VIEWS_MODELS)) of run $(VIEWS_RUN) copied to $(VIEWS_COMMITTED)/"
+
+# abstract, with the block's own metal for its check
+$(VIEWS_LEF) $(VIEWS_METAL_LEF) &: $(VIEWS_DATABASE) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$SECONDS; VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_LEF=$(VIEWS_LEF) VIEWS_METAL_LEF=$(VIEWS_METAL_LEF) \
+		VIEWS_RUN=$(VIEWS_RUN) $(call run_views,views,views_lef) \
+		&& echo "views: LEF abstract written in $$((SECONDS - start)) s" | tee $(VIEWS_LEF).time
+
+# functional constraints without port drivers, for the models
+$(VIEWS_MODEL_SDC_DIR)/$(notdir $(SDC_FUNC)): $(SDC_FILES)
+	@mkdir -p $(@D)
+	@for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@if grep -lE '^[[:space:]]*set_driving_cell' $(@D)/*.sdc; then echo "views: a port driver is left"; exit 1; fi
+	@echo "views: model constraints written to $(@D) without the port drivers ($$(cat $(SDC_FILES) | grep -cE '^[[:space:]]*set_driving_cell') lines)"
+
+# one timing model a corner, each in a session of its own
+$(VIEWS_DIR)/qep_%.lib $(VIEWS_DIR)/qep_%_ports.rpt: $(VIEWS_DATABASE) $(VIEWS_SPEF) \
+		$(VIEWS_MODEL_SDC_DIR)/$(notdir $(SDC_FUNC)) flow/views_model.tcl flow/checks.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$SECONDS; VIEWS_CORNER=$$(echo $* | tr a-z A-Z) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF=$(VIEWS_SPEF) \
+		VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC_DIR)/$(notdir $(SDC_FUNC)) VIEWS_MODEL=$(VIEWS_DIR)/qep_$*.lib \
+		VIEWS_PORT_REPORT=$(VIEWS_DIR)/qep_$*_ports.rpt VIEWS_RUN=$(VIEWS_RUN) $(call run_views,views_model,views_model_$*) \
+		&& echo "views: $* timing model written in $$((SECONDS - start)) s" | tee $(VIEWS_DIR)/qep_$*.lib.time
+
+# one set of constraints a mode, from the final timing session
+$(VIEWS_DIR)/qep_%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(VIEWS_SPEF) $(SDC_FILES) $(SETUP) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$SECONDS; VIEWS_MODE_SDC=$< VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$@ \
+		VIEWS_RUN=$(VIEWS_RUN) $(call run_views,views_sdc,views_sdc_$*) \
+		&& echo "views: $* constraints written in $$((SECONDS - start)) s" | tee $@.time
+
+# Abstract $(1) read back with the technology and held against the DEF,
+# logged to $(VIEWS_DIR)/$(2).log
+check_views_lef = VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(1) timeout $(VIEWS_TIMEOUT) \
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_views_lef.tcl > $(VIEWS_DIR)/$(2)_readback.log 2>&1; \
+	python3 scripts/check_views_lef.py --readback $(VIEWS_DIR)/$(2)_readback.log --def $(VIEWS_DEF) \
+		--tech $(VIEWS_TECH_LEF) --metal $(VIEWS_METAL_LEF) 2>&1 | tee $(VIEWS_DIR)/$(2).log
+
+check-views-lef: $(VIEWS_LEF) $(VIEWS_METAL_LEF) $(VIEWS_DEF)
+	@start=$$SECONDS; $(call check_views_lef,$(VIEWS_LEF),check_lef) \
+		&& echo "check lef: done in $$((SECONDS - start)) s"
+
+# the same on a copy with a band closed, and on one with a pin off its edge
+check-views-lef-bad: $(VIEWS_LEF) $(VIEWS_METAL_LEF) $(VIEWS_DEF)
+	@mkdir -p $(VIEWS_DIR)/bad
+	@for fault in band edge; do \
+		python3 tests/cases/views_lef_faults.py --lef $(VIEWS_LEF) --fault $$fault --out $(VIEWS_DIR)/bad/qep_$$fault.lef \
+			|| exit 1; \
+		if $(call check_views_lef,$(VIEWS_DIR)/bad/qep_$$fault.lef,bad/check_lef_$$fault); then \
+			echo "check lef: the abstract with the $$fault fault passed"; exit 1; fi; \
+	done
+	@grep -q 'FAIL M7 band .* is covered' $(VIEWS_DIR)/bad/check_lef_band.log
+	@grep -q 'FAIL in_tvalid is on the east edge' $(VIEWS_DIR)/bad/check_lef_edge.log
+	@echo "check lef: the abstracts with a closed band and with a pin off its edge fail as they must"
+
+# Model $(1) read by the timer and held against its port report $(2),
+# logged to $(VIEWS_DIR)/$(3).log
+check_views_lib = { VIEWS_CHECK_LIB=$(1) timeout $(VIEWS_TIMEOUT) $(STA) -exit -no_init scripts/check_views_lib.tcl \
+	| grep '^check model' && python3 scripts/check_views_lib.py --model $(1) --report $(2) --netlist $(VIEWS_NETLIST) \
+	--sdc $(VIEWS_MODEL_SDC_DIR)/*.sdc; } 2>&1 | tee $(VIEWS_DIR)/$(3).log
+
+check-views-lib: $(VIEWS_MODELS) $(VIEWS_NETLIST)
+	@for corner in $(VIEWS_CORNERS); do \
+		start=$$SECONDS; \
+		$(call check_views_lib,$(VIEWS_DIR)/qep_$$corner.lib,$(VIEWS_DIR)/qep_$${corner}_ports.rpt,check_lib_$$corner) \
+			|| exit 1; \
+		echo "check model: $$corner done in $$((SECONDS - start)) s"; \
+	done
+
+# the same on a fast model whose clock-to-output arcs count a port driver
+check-views-lib-bad: $(VIEWS_MODELS) $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS_DIR)/bad
+	@python3 tests/cases/views_lib_driver_counted.py --model $(VIEWS_DIR)/qep_ff.lib --out $(VIEWS_DIR)/bad/qep_ff.lib
+	@if $(call check_views_lib,$(VIEWS_DIR)/bad/qep_ff.lib,$(VIEWS_DIR)/qep_ff_ports.rpt,bad/check_lib_ff); then \
+		echo "check model: the model with a counted driver passed"; exit 1; fi
+	@grep -q 'FAIL in_tready: late clock-to-output' $(VIEWS_DIR)/bad/check_lib_ff.log
+	@echo "check model: the model with a counted driver fails as it must"
+
+# Constraints $(1) read into a fresh session on the final netlist, logged
+# to $(VIEWS_DIR)/$(2).log
+check_views_sdc = VIEWS_CHECK_SDC=$(1) VIEWS_NETLIST=$(VIEWS_NETLIST) timeout $(VIEWS_TIMEOUT) \
+	$(STA) -exit -no_init scripts/check_views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/$(2).log | grep '^check sdc'
+
+check-views-sdc: $(VIEWS_SDCS) $(VIEWS_NETLIST)
+	@for mode in $(VIEWS_MODES); do \
+		start=$$SECONDS; $(call check_views_sdc,$(VIEWS_DIR)/qep_$$mode.sdc,check_sdc_$$mode) || exit 1; \
+		echo "check sdc: $$mode done in $$((SECONDS - start)) s"; \
+	done
+
+# the same on functional constraints of an older netlist that source a helper
+check-views-sdc-bad: $(VIEWS_DIR)/qep_func.sdc $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS_DIR)/bad
+	@sed -f tests/cases/views_sdc_stale.sed $< > $(VIEWS_DIR)/bad/qep_func.sdc
+	@if [ $$(diff $< $(VIEWS_DIR)/bad/qep_func.sdc | grep -c '^>') -ne 2 ]; then \
+		echo "check sdc: the planted faults did not both take"; exit 1; fi
+	@if $(call check_views_sdc,$(VIEWS_DIR)/bad/qep_func.sdc,bad/check_sdc_func); then \
+		echo "check sdc: the stale constraints passed"; exit 1; fi
+	@grep -q 'FAIL reader: .* not found' $(VIEWS_DIR)/bad/check_sdc_func.log
+	@grep -q 'FAIL line [0-9]* names a path: /opt/signoff/sdc.tcl' $(VIEWS_DIR)/bad/check_sdc_func.log
+	@grep -q 'FAIL line [0-9]* sources a file' $(VIEWS_DIR)/bad/check_sdc_func.log
+	@echo "check sdc: the stale constraints fail as they must"
+
+# Integration notes and bus plan of one run, from its routed layout and the
+# sign-off's folder of the same layout. Both are read where they lie, and
+# nothing of the layout is rebuilt.
+RUN ?=
+RUN_LAYOUT ?= $(BUILD)
+RUN_SIGNOFF ?= build/signoff/$(DESIGN)
+RUN_COMMIT ?=
+DOCS_SCRATCH ?= build/docs/$(or $(RUN),unnamed)
+DOCS_OUT ?= doc/generated
+
+.PHONY: integration-docs integration-docs-bad
+
+integration-docs:
+	@test -n "$(RUN)" || { echo "integration docs: name the run, as in make integration-docs RUN=signoff-4"; exit 1; }
+	@mkdir -p $(DOCS_SCRATCH)
+	@echo "integration docs: bus slack and port clocks of $(RUN_LAYOUT)/6_final.odb"
+	@$(MAKE) --no-print-directory bus-plan BUS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+		BUS_REPORT=$(DOCS_SCRATCH)/bus_slack.rpt CHECKS=$(DOCS_SCRATCH)
+	@$(MAKE) --no-print-directory bus-plan BUS_LIST=scripts/ring_ports.tcl BUS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+		BUS_REPORT=$(DOCS_SCRATCH)/ring_slack.rpt CHECKS=$(DOCS_SCRATCH)/ring
+	@$(MAKE) --no-print-directory check-port-clocks PORT_CLOCKS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+		PORT_CLOCKS_REPORT=$(DOCS_SCRATCH)/port_clocks.rpt CHECKS=$(DOCS_SCRATCH)
+	@echo "integration docs: band and layer check of $(RUN_LAYOUT)/6_final.def"
+	@python3 scripts/check_floorplan.py --def $(RUN_LAYOUT)/6_final.def --only bands,layers \
+		> $(DOCS_SCRATCH)/bands.log 2>&1; tail -1 $(DOCS_SCRATCH)/bands.log
+	@python3 scripts/integration_figures.py --run $(RUN) $(if $(RUN_COMMIT),--commit $(RUN_COMMIT)) \
+		--layout $(RUN_LAYOUT) --signoff $(RUN_SIGNOFF) --bus-report $(DOCS_SCRATCH)/bus_slack.rpt \
+		--port-clocks $(DOCS_SCRATCH)/port_clocks.rpt --band-log $(DOCS_SCRATCH)/bands.log \
+		--ring-report $(DOCS_SCRATCH)/ring_slack.rpt --out $(DOCS_OUT)
+
+# The generator must refuse a sign-off report of another layout, and one
+# without its IR check
+run_integration_figures = python3 scripts/integration_figures.py --run $(or $(RUN),unnamed) --commit planted \
+	--layout $(RUN_LAYOUT) --signoff $(DOCS_SCRATCH)/$(1) --bus-report /dev/null --port-clocks /dev/null \
+	--band-log /dev/null --ring-report /dev/null --out $(DOCS_SCRATCH)/$(1)/generated > $(DOCS_SCRATCH)/$(1).log 2>&1
+
+integration-docs-bad:
+	@rm -rf $(DOCS_SCRATCH)/other_def $(DOCS_SCRATCH)/no_ir && mkdir -p $(DOCS_SCRATCH)/other_def $(DOCS_SCRATCH)/no_ir
+	@python3 scripts/plant_report_fault.py --fault other-def $(RUN_SIGNOFF)/report.json $(DOCS_SCRATCH)/other_def/report.json
+	@python3 scripts/plant_report_fault.py --fault no-ir $(RUN_SIGNOFF)/report.json $(DOCS_SCRATCH)/no_ir/report.json
+	@if $(call run_integration_figures,other_def); then \
+		echo "integration docs: a report of another layout passed"; exit 1; fi
+	@grep -q 'FAIL the sign-off in .* judged another DEF' $(DOCS_SCRATCH)/other_def.log
+	@if $(call run_integration_figures,no_ir); then \
+		echo "integration docs: a report without its IR check passed"; exit 1; fi
+	@grep -q 'FAIL the sign-off report has no ir check' $(DOCS_SCRATCH)/no_ir.log
+	@echo "integration docs: both bad reports fail as they must"
