@@ -6,7 +6,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := qep
-THREADS ?= 8
+# Every layout stage and the sign-off run at this thread count, because
+# results move by up to 20 ps of slack between counts
+override THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -153,7 +155,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds THREADS=$(THREADS)
+	$(MAKE) gds
 	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # The project's own checks beside the sign-off command, on the final layout
