@@ -20,7 +20,9 @@ first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
 # once it exists, logged to $(2). Chains invert at every flop, and the
 # bench expects that.
 SCAN_NETLIST ?= $(call first_built,$(BUILD)/6_final.v $(BUILD)/3_1_gpl.v)
-SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+# The clock tree stage orders the chains again by clock leaf, so a routed
+# netlist takes that stage's list
+SCAN_CHAINS ?= $(if $(findstring 6_final,$(SCAN_NETLIST)),$(BUILD)/4_cts_scan_chains.txt,$(BUILD)/scan_chains.txt)
 
 run_scan_sim = mkdir -p $(CHECKS) && start=$$SECONDS \
 	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/cells.v \
@@ -156,3 +158,16 @@ xcheck-gates-bad:
 	@grep -q 'FAIL at .* enable of clock gate .*u_cfg\.u_active_gate\.u_icg is unknown' \
 		$(CHECKS)/xcheck_gates_bad_gate.log
 	@echo "xcheck: the netlist without the reset of the active-set clock gate fails as it must"
+# Hold buffers of a layout sorted by the endpoint each one protects
+HOLD_DATABASE ?= $(call first_built,$(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/5_1_grt.odb $(BUILD)/4_cts.odb)
+HOLD_REPORT ?= $(BUILD)/hold_buffers.rpt
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@$(call run_check,hold_buffers,$(HOLD_DATABASE),$(HOLD_REPORT),hold_buffers)
+
+hold-buffers-bad:
+	@if $(call run_check,hold_buffers,tests/cases/not_a_database.odb,$(CHECKS)/hold_buffers_bad.rpt,hold_buffers_bad); \
+		then echo "hold buffers: a file that is no database passed"; exit 1; fi
+	@grep -q 'ORD-0054' $(CHECKS)/hold_buffers_bad.log
+	@echo "hold buffers: the file that is no database fails as it must"

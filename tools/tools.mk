@@ -5,6 +5,10 @@ LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 EQUIVALENCE_INPUTS := tools/eqcheck.yaml tools/remove_ports.py
 
+# Settings that only the layout tool takes, sourced by the flow's setup
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+SETUP += $(LAYOUT_HOOKS)
+
 # Show the flow's own progress lines and the tools' errors while the full
 # output goes to the log
 progress = sed -u -n -e '/^[a-z][a-z ]*: /p' -e '/^ERROR\|^Error\|\[ERROR/p'
