@@ -100,11 +100,14 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 	@test -f $@
 
 # clock trees, macro clocks hung early, setup and hold repair
-$(STAMPS)/cts.md5: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl $(SDC_FILES)
+$(STAMPS)/cts.md5: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/scan_restitch.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
 	@$(call run_layout,cts)
+
+$(BUILD)/4_cts_scan_chains.txt: $(BUILD)/4_cts.odb
+	@test -f $@
 
 # global route with repair, then detailed route
 $(STAMPS)/groute.md5: $(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES)

@@ -35,6 +35,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "clock tree: built"
 
+# Order the scan chains by clock leaf
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Latency of every register clock pin of core_clk, late at the slow corner
 proc register_latencies {} {
   set latencies {}
@@ -210,8 +214,8 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners, with margin for routing
 repair_design
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_hold 5
 puts "clock tree: setup and hold repaired"
 
 detailed_placement

@@ -7,8 +7,55 @@ read_db $build/2_floorplan.odb
 read_constraints $::env(SDC_FUNC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Spread the row carry over the grid in pipeline order. Its stage k holds
+# the row at cycle 3 + k, so it gets a slice of the grid's width beside
+# the cells that work on that cycle, and the row bus ends at the grid's
+# west edge. Without the slices the carry gathers at its end, next to the
+# output crossbar. The placer keeps every other cell out of a region, so
+# each slice is only as tall as its stage needs at the placement density,
+# and the regions go once the carry is placed, to leave the clock tree and
+# the later stages free.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set carry_stages 16
+set grid_west 115.0
+set grid_east 225.0
+set slice [expr {($grid_east - $grid_west) / $carry_stages}]
+set stage_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rcarry\.g_stage\\?\[([0-9]+)\\?\]} [$inst getName] -> stage]} {
+    dict lappend stage_cells $stage $inst
+  }
+}
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+set regions {}
+dict for {stage cells} $stage_cells {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set half_height [expr {$area / 0.6 / $slice / 2.0}]
+  set region [odb::dbRegion_create $block row_carry_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($grid_west + $stage * $slice) * $dbu)}] \
+    [expr {round(($middle - $half_height) * $dbu)}] [expr {round(($grid_west + ($stage + 1) * $slice) * $dbu)}] \
+    [expr {round(($middle + $half_height) * $dbu)}]
+  set group [odb::dbGroup_create $region row_carry_$stage]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  lappend regions $region $group
+}
+puts [format "global placement: row carry in %d slices of %.2f um by %.1f um" [dict size $stage_cells] $slice \
+  [expr {2 * $half_height}]]
+
 # Place for timing, then stitch the chains by the places found
 global_placement -timing_driven -density 0.60
+foreach {region group} $regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 source flow/scan_stitch.tcl
 check_constraints
 

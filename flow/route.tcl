@@ -30,8 +30,8 @@ if {$step eq "global"} {
   report_worst_slack -min
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  repair_timing -setup -setup_margin 20
+  repair_hold 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion.rpt
   check_placement -verbose

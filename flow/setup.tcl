@@ -41,3 +41,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Cells left to nobody
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
+
+# Repair hold with the kit's hold cells as well. The *xp* rule above bars
+# them because small cells are hard to reach with pins, but a hold cell
+# has one input and gives several buffers' delay in less area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_repair_options {}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  set_dont_use $::hold_cells
+}
+
+# Settings of the layout tool beyond OpenROAD's
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
