@@ -37,7 +37,7 @@ include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan gpl place cts groute route final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -47,6 +47,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 groute: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 equivalence: $(STAMPS)/equivalence_$(EQUIVALENCE_NAME).pass
@@ -122,8 +123,15 @@ $(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl $(SDC_FILES)
 $(BUILD)/5_route.odb: $(STAMPS)/route.md5
 	@ROUTE_STEP=detailed $(call run_layout,route,detailed_route)
 
+# repair of what the extracted routes still miss, routed incrementally
+$(STAMPS)/eco.md5: $(BUILD)/5_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
+	$(stamp)
+
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco.md5
+	@$(call run_layout,eco)
+
 # fill, final checks, final views and timing on extracted parasitics
-$(STAMPS)/final.md5: $(BUILD)/5_route.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
+$(STAMPS)/final.md5: $(BUILD)/5_2_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.md5

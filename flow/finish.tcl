@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
