@@ -162,16 +162,20 @@ check-layout: $(BUILD)/6_final.def
 
 # Sign-off from a clean build to GDS, one run at a time on pinned cores,
 # and the quick timing checks between layouts
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS := 8
+
+# Give SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds
-	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	$(MAKE) gds views
+	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # The project's own checks beside the sign-off command, on the final layout
 own-checks: $(BUILD)/6_final.def
-	$(MAKE) check-layout scan-sim xcheck check-vt check-port-clocks bus-plan ring-pair EQUIVALENCE_NETLIST=$(BUILD)/6_final.v equivalence
+	$(MAKE) check-layout scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair hold-buffers \
+		check-views-lef-bad check-views-lib-bad check-views-sdc-bad EQUIVALENCE_NETLIST=$(BUILD)/6_final.v equivalence
 
 timing-check: $(BUILD)/6_final.def
 	signoff run signoff/qep.toml --only slack,electrical,clocks --out build/signoff/qep-timing -j $(SIGNOFF_JOBS)

@@ -54,14 +54,14 @@ The figures below come from the clock tree step, on placement parasitics. Each r
 =============================================== ====================== ======================
 Quantity                                        Slow (SS)              Fast (FF)
 =============================================== ====================== ======================
-``core_clk`` insertion delay at registers       252 to 278 ps          141 to 166 ps
-Mean register latency                           265 ps                 155 ps
-Registers on port paths, from the mean          within 9 ps            within 11 ps
-Macro clock pins ahead of the mean              40 to 62 ps            17 to 32 ps
+``core_clk`` insertion delay at registers       240 to 261 ps          135 to 158 ps
+Mean register latency                           249 ps                 145 ps
+Registers on port paths, from the mean          within 9 ps            within 13 ps
+Macro clock pins ahead of the mean              35 to 60 ps            11 to 37 ps
 =============================================== ====================== ======================
 
-The ``ring_clk`` tree reaches its registers at 83 to 85 ps at the slow corner. The two trees have 838 clock buffers, 37 of them in the macro tree, and the hold repair adds about 11,100 buffers, 3,800 of them in the ring domain and 3,900 on the scan inputs of ``core_clk`` registers.
+The two trees have 751 clock buffers, 13 of them on ``ring_clk``, besides the macro tree. The figures above are those of the clock tree stage of commit ``e23ed45`` (run G of the run record Hold buffers by cause).
 
-Most hold buffers outside the ring domain sit on the scan inputs. The chains are stitched by location, so a flop's scan input is driven straight from its neighbour's output, and any skew between two neighbours on different leaves of the tree shows as a hold miss on that wire.
+The scan chains are ordered again once the tree is built, so that a flop's scan input is driven by a neighbour on the same leaf net, and only the 971 hops between leaves see skew. Hold repair may use the kit's hold cells, and it pads only the ends that miss its margin: 5 ps after the tree on placement parasitics, 10 ps at global route, and 10 ps again in the ECO stage on the extracted routes. About 3,000 hold cells and buffers remain, some 1,750 of them on the ``ring_clk`` registers, whose 120 ps hold uncertainty needs about 90 ps of delay on every path between them.
 
 On the routed layout with extracted parasitics, the sign-off clocks check reads 33 ps of skew between registers on ``core_clk``, 12 ps at most between a register on a port path and the mean, and 27 ps of clock pin slew at the typical corner.

@@ -198,4 +198,4 @@ The GDS is streamed from the final DEF with the platform's layer map and the kit
 Test
 ----
 
-Every flop is a scan flop, stitched by location into 16 chains of at most about 1,000: fifteen on ``core_clk`` and one on ``ring_clk``, so no chain crosses a domain. The kit's scan flop has only an inverted output, so chains invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a synchronizer's first stage.
+Every flop is a scan flop, stitched by location into 16 chains of at most about 1,000 after global placement: fifteen on ``core_clk`` and one on ``ring_clk``, so no chain crosses a domain. Once the clock tree is built, each chain keeps its flops but is ordered again so that neighbours share a clock leaf. The kit's scan flop has only an inverted output, so chains invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a synchronizer's first stage.

@@ -7,6 +7,15 @@ synth = "build/qep/1_synth.v"
 def = "build/qep/6_final.def"
 gds = "build/qep/6_final.gds"
 
+# hand-off views, committed against those that make views builds
+[[rebuilt]]
+committed = "views/qep.lef"
+built = "build/qep/views/qep.lef"
+
+[[rebuilt]]
+committed = "views/qep_*.lib"
+built = "build/qep/views/qep_*.lib"
+
 # SRAM macros with the project's own models
 [[macro]]
 name = "fakeram7_256x32"
