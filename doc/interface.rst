@@ -6,31 +6,31 @@ This document gives what you see at the ports of ``qep`` and in its configuratio
 Ports
 -----
 
-=================== ===== ========= ===============================================
-Port                Dir   Clock     Meaning
-=================== ===== ========= ===============================================
-``core_clk``        in              datapath clock, 1.0 GHz
-``ring_clk``        in              configuration ring clock, 250 MHz, asynchronous
-``core_rst_n``      in    async     core reset, active low, at least 16 ns
-``ring_rst_n``      in    async     ring reset, active low, at least 16 ns
-``in_tdata[255:0]`` in    core_clk  eight 32-bit lanes, lane ``i`` in bits ``32i+31:32i``
-``in_tvalid``       in    core_clk  beat present
-``in_tlast``        in    core_clk  last beat of a chunk
-``in_tready``       out   core_clk  beat can be accepted, from a register
-``out_tdata[255:0]`` out  core_clk  one row, output lane ``i`` in bits ``32i+31:32i``
-``out_tvalid``      out   core_clk  beat present, from a register
-``out_tlast``       out   core_clk  last beat of a chunk
-``out_tuser[1:0]``  out   core_clk  bit 0: the beat carries a row; bit 1: the chunk was discarded
-``out_tready``      in    core_clk  the receiver takes the beat
-``ring_in_valid``   in    ring_clk  frame present
-``ring_in_data``    in    ring_clk  32-bit frame
-``ring_out_valid``  out   ring_clk  frame present, from a register
-``ring_out_data``   out   ring_clk  32-bit frame, 0 while ``ring_out_valid`` is 0
-``scan_en``         in    both      scan shift enable, 0 in functional mode
-``scan_mode``       in    both      test mode: bypasses the reset synchronizers
-``scan_in[15:0]``   in    both      scan chain inputs (chain 15 on ``ring_clk``)
-``scan_out[15:0]``  out   both      scan chain outputs
-=================== ===== ========= ===============================================
+==================== ===== ========= ===============================================
+Port                 Dir   Clock     Meaning
+==================== ===== ========= ===============================================
+``core_clk``         in              datapath clock, 1.0 GHz
+``ring_clk``         in              configuration ring clock, 250 MHz, asynchronous
+``core_rst_n``       in    async     core reset, active low, at least 16 ns
+``ring_rst_n``       in    async     ring reset, active low, at least 16 ns
+``in_tdata[255:0]``  in    core_clk  eight 32-bit lanes, lane ``i`` in bits ``32i+31:32i``
+``in_tvalid``        in    core_clk  beat present
+``in_tlast``         in    core_clk  last beat of a chunk
+``in_tready``        out   core_clk  beat can be accepted, from a register
+``out_tdata[255:0]`` out   core_clk  one row, output lane ``i`` in bits ``32i+31:32i``
+``out_tvalid``       out   core_clk  beat present, from a register
+``out_tlast``        out   core_clk  last beat of a chunk
+``out_tuser[1:0]``   out   core_clk  bit 0: the beat carries a row; bit 1: the chunk was discarded
+``out_tready``       in    core_clk  the receiver takes the beat
+``ring_in_valid``    in    ring_clk  frame present
+``ring_in_data``     in    ring_clk  32-bit frame
+``ring_out_valid``   out   ring_clk  frame present, from a register
+``ring_out_data``    out   ring_clk  32-bit frame, 0 while ``ring_out_valid`` is 0
+``scan_en``          in    both      scan shift enable, 0 in functional mode
+``scan_mode``        in    both      test mode: bypasses the reset synchronizers
+``scan_in[15:0]``    in    both      scan chain inputs (chain 15 on ``ring_clk``)
+``scan_out[15:0]``   out   both      scan chain outputs
+==================== ===== ========= ===============================================
 
 Both streams follow the AXI4-Stream handshake. ``out_tvalid`` never depends on ``out_tready`` in the same cycle, and once raised it stays high with its beat unchanged until accepted.
 

@@ -170,16 +170,16 @@ Four output-buffer macros in one column would need 112 um against a core about 1
 
 Macros are placed by script from the data flow, flush with the core edge, with halos that leave room for hold and drive buffers at their pins. Only M5, M6 and M7 pass over macros, and M6 is the only horizontal one of them, so east-west buses cross macros on M6 alone.
 
-================ ====== =============================================================== ====================
-Bus              Width  From, to                                                        Stations
-================ ====== =============================================================== ====================
-Row bus          256    row register to the stage 1 crossbar, lane muxes and row carry  one (cycle 2)
-Row carry        256    row-bus station to the output crossbar                          every cycle, 3 to 18
-Stage to stage   32/cell stage outputs to the next crossbar and the lane muxes          none
-Tap bus          256    tap registers to every crossbar and the output crossbar         none
-Lane source bus  256+   row-bus station and stages 1 to 3 to the lane registers         none
-Buffer bus       256    output crossbar register to the buffer write                    one (cycle 20)
-================ ====== =============================================================== ====================
+================ ======= =============================================================== ====================
+Bus              Width   From, to                                                        Stations
+================ ======= =============================================================== ====================
+Row bus          256     row register to the stage 1 crossbar, lane muxes and row carry  one (cycle 2)
+Row carry        256     row-bus station to the output crossbar                          every cycle, 3 to 18
+Stage to stage   32/cell stage outputs to the next crossbar and the lane muxes           none
+Tap bus          256     tap registers to every crossbar and the output crossbar         none
+Lane source bus  256+    row-bus station and stages 1 to 3 to the lane registers         none
+Buffer bus       256     output crossbar register to the buffer write                    one (cycle 20)
+================ ======= =============================================================== ====================
 
 The lag of 5 leaves no room for a station on the lane and tap buses, so a source crosses up to about 110 um to its lane register in one cycle, and a tap register up to about 110 um to an operand register.
 

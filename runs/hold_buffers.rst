@@ -34,17 +34,17 @@ Changes, judged at global route
 
 Each run rebuilt the layout at eight threads from the change before it. Setup is the worst slack at the slow corner and the row bus figures are the x spans of the 256 nets from the station through their buffers.
 
-======= ======================================================== ======= ====== ====== ======= ===== ======== ====================
-Run     Change                                                   Buffers Scan   Ring   Carry   Rest  Setup    Row bus span (um)
-======= ======================================================== ======= ====== ====== ======= ===== ======== ====================
-before  flow of ``a0505b4``                                      11,820  3,989  3,555  1,416   2,860 +39.9 ps median 134, max 176
-B       chains ordered by clock leaf after the tree; HB cells    5,917   607    1,522  1,884   1,904 +23.5 ps median 133, max 175
-C       B, carry in 16 full-height regions kept to the end       7,122   443    1,136  3,098   2,445 +58.0 ps median 76, max 106
-D       B, carry in 16 short regions, removed after placement    4,959   388    1,564  1,215   1,792 +30.4 ps median 89, max 135
-E       D without the HB cells                                   7,464   349    3,296  1,080   2,739 +28.3 ps --
-F       D, repair pads only the ends that miss the margin        2,876   189    1,735  310     642   +16.2 ps --
-G       F, setup repair aims at 20 ps after the tree and at GR   --      --     --     --      --    +24.4 ps --
-======= ======================================================== ======= ====== ====== ======= ===== ======== ====================
+=========== ====================================================== ======= ===== ===== ===== ===== ======== ===================
+Run         Change                                                 Buffers Scan  Ring  Carry Rest  Setup    Row bus span (um)
+=========== ====================================================== ======= ===== ===== ===== ===== ======== ===================
+hold-before flow of ``a0505b4``                                    11,820  3,989 3,555 1,416 2,860 +39.9 ps median 134, max 176
+hold-B      chains ordered by clock leaf after the tree; HB cells  5,917   607   1,522 1,884 1,904 +23.5 ps median 133, max 175
+hold-C      B, carry in 16 full-height regions kept to the end     7,122   443   1,136 3,098 2,445 +58.0 ps median 76, max 106
+hold-D      B, carry in 16 short regions, removed after placement  4,959   388   1,564 1,215 1,792 +30.4 ps median 89, max 135
+hold-E      D without the HB cells                                 7,464   349   3,296 1,080 2,739 +28.3 ps --
+hold-F      D, repair pads only the ends that miss the margin      2,876   189   1,735 310   642   +16.2 ps --
+hold-G      F, setup repair aims at 20 ps after the tree and at GR 2,978   203   1,735 407   633   +24.4 ps --
+=========== ====================================================== ======= ===== ===== ===== ===== ======== ===================
 
 *Chains by clock leaf* (``flow/scan_restitch.tcl``, run after the tree is built and before any repair). Each chain keeps its flops, ports, domain and length. Its flops are grouped by the net on their clock pin, the groups follow a U from the south edge by their centres, and each group is walked by nearest neighbour. The 16 chains cover 987 leaves with 971 hops between leaves, against some 13,700 hops in all. Scan hold buffers fell from 3,989 to 349 without hold cells (run E). The scan shift simulation and the equivalence check were run on the new netlist (run record Fourth whole sign-off).
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at the slow corner in ps, with ideal clocks before the clock tree and propagated clocks after it; hold is the worst hold slack in ps after the stage's repair. Area is the standard-cell area in um2 with fill and taps left out. A dash means the stage did not produce the figure.
+One row a run that decided something. Experiment rows name the commit that they started from, and their record gives the change. Slack is setup at the slow corner in ps, with ideal clocks before the clock tree and propagated clocks after it; hold is the worst hold slack in ps after the stage's repair. Area is the standard-cell area in um2 with fill and taps left out. A dash means the stage did not produce the figure.
 
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
 Run                    Commit     Stage reached WNS    TNS    Hold   Overflow DRC   Area     Record
@@ -16,4 +16,11 @@ route-3                a61e303    routing       +45    0      +6.6   0        0 
 signoff-1              e5d39e5    sign-off      +45    0      +6.6   0        0     10,759   First whole sign-off
 signoff-2              7e03226    sign-off      +74    0      +7.4   0        0     10,808   Second whole sign-off
 signoff-3              078a0e3    sign-off      +55    0      +7.2   0        0     10,778   Third whole sign-off
+hold-before            a0505b4    global route  +40    0      +10.0  0        --    10,778   Hold buffers by cause
+hold-B                 a0505b4    global route  +24    0      +10.1  0        --    10,337   Hold buffers by cause
+hold-C                 a0505b4    global route  +58    0      +10.3  0        --    10,592   Hold buffers by cause
+hold-D                 a0505b4    global route  +30    0      +10.1  0        --    10,229   Hold buffers by cause
+hold-E                 a0505b4    global route  +28    0      +10.1  0        --    10,510   Hold buffers by cause
+hold-F                 a0505b4    global route  +16    0      +10.0  0        --    10,091   Hold buffers by cause
+hold-G                 e23ed45    routing       +26    0      +10.1  0        0     10,107   Hold buffers by cause
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
