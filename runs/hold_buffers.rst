@@ -46,15 +46,46 @@ hold-F      D, repair pads only the ends that miss the margin      2,876   189  
 hold-G      F, setup repair aims at 20 ps after the tree and at GR 2,978   203   1,735 407   633   +24.4 ps --
 =========== ====================================================== ======= ===== ===== ===== ===== ======== ===================
 
-*Chains by clock leaf* (``flow/scan_restitch.tcl``, run after the tree is built and before any repair). Each chain keeps its flops, ports, domain and length. Its flops are grouped by the net on their clock pin, the groups follow a U from the south edge by their centres, and each group is walked by nearest neighbour. The 16 chains cover 987 leaves with 971 hops between leaves, against some 13,700 hops in all. Scan hold buffers fell from 3,989 to 349 without hold cells (run E). The scan shift simulation and the equivalence check were run on the new netlist (run record Fourth whole sign-off).
+*Chains by clock leaf* (``flow/scan_restitch.tcl``, run after the tree is built and before any repair). Each chain keeps its flops, ports, domain and length. Its flops are grouped by the net on their clock pin, the groups follow a U from the south edge by their centres, and each group is walked by nearest neighbour. The 16 chains covered 987 leaves with 971 hops between leaves in run hold-B and 827 leaves with 811 hops in run signoff-4, against some 13,700 hops in all. Scan hold buffers fell from 3,989 to 349 without hold cells (run E). The scan shift simulation and the equivalence check passed on the final netlist of run signoff-4 (run record Own checks on the final layout).
 
-*Hold cells.* ``repair_hold`` frees HB1xp67 to HB4xp67 (RVT) for hold repair alone and bars them again after it. With them the ring_clk class fell from 3,296 to 1,564 buffers and its area from 281 to 131 um2 (E against D). The 120 ps stays. The hold cells are small, but the design routed with no violation and DRC stayed clean (run record Fourth whole sign-off), so they are kept.
+*Hold cells.* ``repair_hold`` frees HB1xp67 to HB4xp67 (RVT) for hold repair alone and bars them again after it. With them the ring_clk class fell from 3,296 to 1,564 buffers and its area from 281 to 131 um2 (E against D). The 120 ps stays. The hold cells are small, but the design routed with no violation and DRC and LVS stayed clean in run signoff-4 (run record Fourth whole sign-off), so they are kept.
 
 *Row carry across the grid.* Global placement puts stage k of the carry into a slice 6.88 um wide at x = 115 + 6.88 k um, as tall as the stage needs at the placement density (22.7 um) and centred on the core. The placer keeps every other cell out of a region, so with full-height regions kept to the end (run C) the tree could not reach the grid, registers spread from 269 to 353 ps, and carry hold buffers rose to 3,098. The short regions are removed right after global placement (run D): the tree stayed at 240 to 261 ps, the row bus's median span fell from 134 to 89 um, and setup at global route rose by 7 ps against run B. Kept.
 
 *Padding only the ends that miss.* With the layout tool's option set in ``tools/layout_hooks.tcl``, hold repair leaves ends that already meet the margin alone. The row carry class fell from 1,215 to 310, the rest from 1,792 to 642, and all hold buffers to 2,876 (241 um2). Kept. Setup at global route fell from +30.4 to +16.2 ps in that run, where the worst paths were the same paths from ``u_cfg.active_cfg`` into the grid with 36 ps of clock skew in both runs. Run G therefore has setup repair aim at 20 ps rather than 10 and 5 ps, which gave +24.4 ps at global route and +25.8 ps after routing in the flow's own report.
 
 The tree's ``-useful_skew 30`` was tried on run G and changed nothing in the tree or the slack, so it is not used.
+
+Result on the routed layout
+---------------------------
+
+Run signoff-4 rebuilt the layout of run hold-G with the ECO stage and signed it off. ``make hold-buffers`` on its final database, against that of signoff-3:
+
+=============================== ============ ============
+Class                           signoff-3    signoff-4
+=============================== ============ ============
+scan inputs of core_clk flops   3,989        216
+ring_clk registers              3,555        1,749
+row carry inputs                1,416        415
+column buffer inputs            947          387
+shared by several classes       946          33
+other functional and macro pins 967          242
+total buffers (area)            11,820 (946) 3,042 (251)
+=============================== ============ ============
+
+The 3,042 include the 64 hold cells of the ECO stage. The sign-off's figures for the same two layouts:
+
+=============================== ============ ============
+Figure                          signoff-3    signoff-4
+=============================== ============ ============
+Cell area                       10,778 um2   10,110 um2
+Routed utilization              57.4%        55.3%
+Workload power (TT)             158.1 mW     157.0 mW
+Hold slack at FF                +7.2 ps      +8.2 ps
+Setup slack at SS               +54.5 ps     +34.9 ps
+=============================== ============ ============
+
+Setup is 20 ps lower. In every run since hold-B the worst setup paths were those from the active configuration into the grid, launched 30 to 36 ps after their capture clock, and the drop appeared with the first change (hold-B, -16 ps at global route) rather than with a later one. The repair that aims at 20 ps won back 8 ps at global route.
 
 What was not fixed
 ------------------

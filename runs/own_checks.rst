@@ -1,21 +1,25 @@
 Own checks on the final layout
 ==============================
 
-``make own-checks THREADS=4`` ran on the layout of run signoff-3 (commit ``078a0e3``), beside the whole sign-off. Every check passed. Each of them also failed on its bad input in CI (``make ci``, 14 passed and 0 failed on commit ``a46be58``).
+``make own-checks`` ran as the last step of ``make signoff`` in run signoff-4 (commit ``e5b4b0f``), on the layout that the sign-off had just passed. Every check passed.
 
-================================= ===========================================================================
-Check                             Result
-================================= ===========================================================================
-Layers and M7 bands               no signal above M7, 18 bands of 83 tracks free of wires, vias and pins
-Scan shift                        16 chains of 892 or 893 flops (core_clk) and 329 (ring_clk); each pattern came out after exactly its chain's length, inverted on odd lengths; 8 s
-Four-state reset check            no control output unknown after both resets, through 768 beats, 3 chunk ends and 7 ring frames
-Vt share                          RVT 90.4%, LVT 6.8%, SLVT 2.9% of 69,636 cells
-Port-register clocks              core_clk registers at 251 to 274 ps (slow), port registers within -6.3 to +8.2 ps of the mean; ring_clk at 98 ps
-Two chained instances             4 steps passed
-Equivalence of the final netlist  passed
-================================= ===========================================================================
+=================================== ===========================================================================
+Check                               Result
+=================================== ===========================================================================
+Layers and M7 bands                 no signal above M7, 18 bands of 83 tracks free of wires, vias and pins
+Scan shift                          16 chains of 892 or 893 flops (core_clk) and 329 (ring_clk), in the order of the clock tree stage; each pattern came out after exactly its chain's length, inverted on odd lengths; 13 s
+Four-state reset check, RTL         no control output or clock gate enable unknown after both resets, through 768 beats, 3 chunk ends and 7 ring frames
+Four-state check, final netlist     the same, 97 clock gates and 135,315 enable samples; 32 s
+Vt share                            RVT 90.1%, LVT 7.5%, SLVT 2.4% of 61,180 cells
+Port-register clocks                core_clk registers at 234 to 269 ps (slow), port registers within -10.3 to +8.0 ps of the mean; ring_clk at 73 to 78 ps
+Bus slack                           tightest hops: ``out_tready`` to the output registers +104.7 ps, tap bus +108.4 ps, stage to stage +141.2 ps
+Two chained instances               4 steps passed
+Hold buffers by cause               3,042 in the final database (run record Hold buffers by cause)
+Views' bad cases                    a closed M7 band, a pin off its edge, a counted port driver and stale constraints each failed
+Equivalence of the final netlist    passed in 27 s
+=================================== ===========================================================================
 
-The bus slacks of this layout, at the slow corner with extracted parasitics, were within 20 ps of those of route-3 that the bus plan gives. The tightest hops were the tap bus (+119.8 ps), the stage-to-stage bus (+156.4 ps) and ``out_tready`` to the output registers (+97.9 ps).
+The bus slacks are at the slow corner with extracted parasitics, and the bus plan gives them in full.
 
 The scan shift simulation runs without cell delays, so it shows connectivity, length and polarity, not shift timing, which the sign-off times in the shift mode. The four-state check covers the RTL with one traffic pattern and one power-up reset.
 
@@ -24,9 +28,9 @@ Four-state check of the final netlist
 
 ``make xcheck-gates`` runs the bench of the four-state reset check on the routed netlist, with the kit's cell models and without specify paths, so the cells have no delays. It watches what the RTL run watches (``in_tready``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``ring_out_valid`` and the hop count and opcode in bits 31:24 of ``ring_out_data``) and both enable pins (ENA and SE) of every clock gate. A clock gate is sampled at each falling edge of its clock, when its latch opens, from the third rising edge after both resets are pulled low. The bench counts the clock gates it watches and stops unless that count equals the number of clock gates in the netlist.
 
-It ran on a copy of the final netlist of run signoff-3 (``make xcheck-gates XCHECK_NETLIST=...``, 4 threads) and passed in 14 to 19 s over repeated runs, in 0.6 GB. All 97 clock gates were watched, with 135,315 enable samples, and 768 beats, 3 chunk ends and 7 ring frames came out. No watched signal was unknown after the resets. The RTL run, which now watches the same 97 clock gates and ring bits, passed as well. ``make own-checks`` was not run again.
+It ran on the final netlist of run signoff-4 with 4 threads and passed in 32 s. All 97 clock gates were watched, with 135,315 enable samples, and 768 beats, 3 chunk ends and 7 ring frames came out. No watched signal was unknown after the resets. The RTL run watches the same 97 clock gates and ring bits, and passed as well. It was first run on the final netlist of run signoff-3, where it also passed.
 
-The only unknowns that the netlist shows and the RTL does not are on ``scan_out``. In the RTL ``scan_out`` is tied to 0, because the chains are stitched after synthesis. In the netlist each bit comes from the last flop of its chain, and 14 of the 16 chains end in a register without a reset, which stays unknown until traffic loads it. ``scan_out`` carries nothing in functional mode, so the netlist run reports it and does not judge it. Chains 3 and 15 end in registers with a reset and were never unknown.
+The only unknowns that the netlist shows and the RTL does not are on ``scan_out``. In the RTL ``scan_out`` is tied to 0, because the chains are stitched after synthesis. In the netlist each bit comes from the last flop of its chain, and most chains end in a register without a reset, which stays unknown until traffic loads it. ``scan_out`` carries nothing in functional mode, so the netlist run reports it and does not judge it. The table gives the run on the netlist of run signoff-3. On that of signoff-4, whose chains were ordered again by clock leaf, ``scan_out[0]`` was unknown until 4 ns, bits 2 and 6 to 14 until 312 to 337 ns, and bits 1, 3, 4, 5 and 15 never.
 
 ====================================== ============== ===================================================================
 Bits                                   Unknown until  Last register of the chain
