@@ -16,6 +16,8 @@ The width is the one in the specification. The ends give the registers (or pins)
 
 Each crossbar hop, from one stage's output registers to the next stage's operand registers, takes exactly one cycle, and a row takes 21 cycles from the column-buffer read to the output-buffer write against a limit of 24. The three spare cycles can go only to the row bus and the buffer bus, because the architecture fixes each crossbar hop at one cycle and the row carry at one register a cycle. The lane source and tap buses take none, since a delay lane's lag of 5 cycles is made of the source register, lane register, macro write, macro read, tap register and operand register, with no cycle to spare. A source therefore reaches its lane register, and a tap register its operand register, in one cycle across the grid.
 
+The row carry is placed in 16 slices across the grid in pipeline order, stage k beside the grid cells of cycle 3 + k, so the row bus ends at the grid's west edge and each carry hop is a few microns long. With the carry gathered beside the output crossbar instead, the row bus ran up to 176 um from its station (run record Hold buffers by cause).
+
 The macros block M1 to M4. Only M5, M6 and M7 pass over them, and M6 is the only horizontal layer of these, so a bus that crosses the column-buffer or delay-channel macros from west to east does so on M6. The M7 share of a bus lies outside the bands reserved for the chip, which hold no wire of the block, and M8 and M9 carry power alone.
 
 Every hop
