@@ -54,6 +54,14 @@ check xcheck make xcheck
 check xcheck-rejects-missing-reset make xcheck-bad
 check vt make check-vt
 check vt-rejects-slvt-heavy make check-vt-bad
+check xcheck-gates make xcheck-gates XCHECK_NETLIST=build/qep/3_1_gpl.v
+check xcheck-gates-rejects-reset-cut make xcheck-gates-bad XCHECK_NETLIST=build/qep/3_1_gpl.v
+
+# latency offset between the ports and the macro pins, and the hold
+# buffer table on a file that is no database
+check latency-offset make latency-offset
+check latency-offset-rejects-wrong-offset make latency-offset-bad
+check hold-buffers-rejects-bad-input make hold-buffers-bad
 
 # equivalence of the placed netlist with the RTL
 check equivalence make equivalence
