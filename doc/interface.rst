@@ -32,7 +32,7 @@ Port                 Dir   Clock     Meaning
 ``scan_out[15:0]``   out   both      scan chain outputs
 ==================== ===== ========= ===============================================
 
-Both streams follow the AXI4-Stream handshake. ``out_tvalid`` never depends on ``out_tready`` in the same cycle, and once raised it stays high with its beat unchanged until accepted.
+Both streams follow the AXI4-Stream handshake. ``out_tvalid`` never depends on ``out_tready`` in the same cycle, and once raised it stays high with its beat unchanged until accepted. While ``out_tvalid`` is 0, ``out_tdata``, ``out_tlast`` and ``out_tuser`` keep the last beat.
 
 Input stream
 ------------
