@@ -101,6 +101,16 @@ proc can_end {inst} {
   expr {$net eq "NULL" || ![llength [$net getBTerms]]}
 }
 
+# Clock of each chain, from the list of the first stitch
+set chain_clocks {}
+set first_list [open $build/scan_chains.txt]
+foreach line [split [read $first_list] \n] {
+  if {[regexp {^chain ([0-9]+) (\S+) [0-9]+$} $line -> index clock]} {
+    dict set chain_clocks $index $clock
+  }
+}
+close $first_list
+
 set chain_file [open $build/4_cts_scan_chains.txt w]
 set hops_total 0
 set leaves_total 0
@@ -111,7 +121,10 @@ for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL
   if {$out_buffer eq "NULL"} {
     error "scan restitch: chain $index has no scan_out_buffer_$index"
   }
-  set clock [expr {[string match u_ring_node* [[lindex $flops 0] getName]] ? "ring_clk" : "core_clk"}]
+  if {![dict exists $chain_clocks $index]} {
+    error "scan restitch: chain $index is not in $build/scan_chains.txt"
+  }
+  set clock [dict get $chain_clocks $index]
 
   # Group the flops by the clock net on their clock pin
   set leaves {}
