@@ -24,4 +24,5 @@ hold-E                 a0505b4    global route  +28    0      +10.1  0        --
 hold-F                 a0505b4    global route  +16    0      +10.0  0        --    10,091   Hold buffers by cause
 hold-G                 e23ed45    routing       +26    0      +10.1  0        0     10,107   Hold buffers by cause
 signoff-4              e5b4b0f    sign-off      +35    0      +8.2   0        0     10,110   Fourth whole sign-off
+release-1.0            ffca188    sign-off      +35    0      +8.2   0        0     10,110   Release 1.0
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
