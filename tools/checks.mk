@@ -13,12 +13,13 @@ CHECK_TIMEOUT ?= 600
 
 first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad check-vt check-vt-bad \
+.PHONY: scan-sim scan-sim-bad scan-sim-clock-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad check-vt check-vt-bad \
 	check-port-clocks check-port-clocks-bad bus-plan bus-plan-bad
 
 # Scan shift through every chain of a stitched netlist $(1), the final one
-# once it exists, logged to $(2). Chains invert at every flop, and the
-# bench expects that.
+# once it exists, with the chain list $(2), logged to $(3). Chains invert at
+# every flop, and the bench expects that. Each clock shifts its own chains
+# while the other is held low.
 SCAN_NETLIST ?= $(call first_built,$(BUILD)/6_final.v $(BUILD)/3_1_gpl.v)
 # The clock tree stage orders the chains again by clock leaf, so a routed
 # netlist takes that stage's list
@@ -27,26 +28,44 @@ SCAN_CHAINS ?= $(if $(findstring 6_final,$(SCAN_NETLIST)),$(BUILD)/4_cts_scan_ch
 run_scan_sim = mkdir -p $(CHECKS) && start=$$SECONDS \
 	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/cells.v \
 		--file-list $(CHECKS)/cells.f \
-	&& python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) --plusargs $(CHECKS)/scan_chains.f \
+	&& python3 scripts/scan_chains.py --chains $(2) --plusargs $(CHECKS)/scan_chains.f \
 	&& echo "scan sim: simulating $(1)" \
 	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
 		--build-threads $(CHECK_THREADS) --top scan_shift_tb -f $(CHECKS)/cells.f -f $(CHECKS)/scan_chains.f \
-		$(1) tests/scan_shift_tb.sv 2>&1 | tee $(CHECKS)/$(2).log \
-	&& grep -q '^SCAN PASS' $(CHECKS)/$(2).log \
+		$(1) tests/scan_shift_tb.sv 2>&1 | tee $(CHECKS)/$(3).log \
+	&& grep -q '^SCAN PASS' $(CHECKS)/$(3).log \
 	&& echo "scan sim: passed in $$((SECONDS - start)) s"
 
 scan-sim:
-	@$(call run_scan_sim,$(SCAN_NETLIST),scan_sim)
+	@$(call run_scan_sim,$(SCAN_NETLIST),$(SCAN_CHAINS),scan_sim)
 
 # the same on a copy of the netlist in which chain 7 skips a flop
 scan-sim-bad:
 	@mkdir -p $(CHECKS)
 	@python3 tests/cases/scan_link_skipped.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 7 \
 		--out $(CHECKS)/scan_link_skipped.v
-	@if $(call run_scan_sim,$(CHECKS)/scan_link_skipped.v,scan_sim_bad); then \
+	@if $(call run_scan_sim,$(CHECKS)/scan_link_skipped.v,$(SCAN_CHAINS),scan_sim_bad); then \
 		echo "scan sim: a chain that skips a flop passed"; exit 1; fi
 	@grep -Eq 'FAIL chain +7 is listed' $(CHECKS)/scan_sim_bad.log
 	@echo "scan sim: the netlist with a skipped flop fails as it must"
+
+# the same with a chain list in which chains 5, 7 and 15 name the other
+# clock, as the list of the clock tree stage did in release 1.0. It is made
+# from the correct list by swapping the clock names of those three chains.
+scan-sim-clock-bad:
+	@mkdir -p $(CHECKS)
+	@python3 tests/cases/scan_clocks_swapped.py --chains $(SCAN_CHAINS) --swap 5,7,15 \
+		--out $(CHECKS)/scan_clocks_swapped.txt
+	@if $(call run_scan_sim,$(SCAN_NETLIST),$(CHECKS)/scan_clocks_swapped.txt,scan_sim_clock_bad); then \
+		echo "scan sim: a chain list with the wrong clocks for chains 5, 7 and 15 passed"; exit 1; fi
+	@for listed in 5:ring_clk 7:ring_clk 15:core_clk; do \
+		grep -Eq "FAIL chain +$${listed%:*} is listed on $${listed#*:}, and its flops do not shift" \
+			$(CHECKS)/scan_sim_clock_bad.log \
+			|| { echo "scan sim: chain $${listed%:*} did not fail on $${listed#*:}"; exit 1; }; \
+	done
+	@grep -q '^SCAN FAIL 3 of 16 chains' $(CHECKS)/scan_sim_clock_bad.log \
+		|| { echo "scan sim: chains other than 5, 7 and 15 failed too"; exit 1; }
+	@echo "scan sim: the chain list with the wrong clocks fails as it must"
 
 # Four-state run of the RTL $(1) from all X through both resets and some
 # traffic, logged to $(2)
