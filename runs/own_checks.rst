@@ -23,6 +23,35 @@ The bus slacks are at the slow corner with extracted parasitics, and the bus pla
 
 The scan shift simulation runs without cell delays, so it shows connectivity, length and polarity, not shift timing, which the sign-off times in the shift mode. The four-state check covers the RTL with one traffic pattern and one power-up reset.
 
+Scan shift by clock
+-------------------
+
+The scan shift run in the table above pulsed both clocks all the time, so a chain listed on the wrong clock still shifted and passed. That is how the chain list of release 1.0, which named the wrong clock for chains 5, 7 and 15, passed the check. The bench now shifts the chains in two phases. First only ``core_clk`` pulses and ``ring_clk`` is held low, then the other way round, with 957 shifts at 100 MHz in each phase. In a phase, every chain listed on the pulsing clock must give back its pattern after exactly its length, inverted on odd lengths, and the output of every other chain must not change. A chain whose output stands still under its listed clock fails with a message that names the chain and that clock.
+
+``make scan-sim-clock-bad`` makes a copy of the chain list in which chains 5, 7 and 15 name the other clock, which is what the release 1.0 list named, and runs the bench with it. It passes only when the bench fails on exactly those three chains, each as not shifting under its listed clock.
+
+The runs below were made with 4 threads on the netlists of run release-1.0. The final netlist took the chain list of the clock tree stage rerun after the release, and the placed netlist the list of global placement. The times include writing the cell models.
+
+=================================================== ================================================================ ==========
+Run                                                 Result                                                           Time
+=================================================== ================================================================ ==========
+``make scan-sim``, final netlist                    ``SCAN PASS 16 chains``, 15 in the ``core_clk`` phase, 1 in the  8 s
+                                                    ``ring_clk`` phase
+``make scan-sim``, placed netlist                   ``SCAN PASS 16 chains``                                          5 s
+``make scan-sim-bad``, final and placed netlist     chain 7, with a flop skipped, gives its pattern after 892        6 s
+                                                    shifts, ``SCAN FAIL 1 of 16 chains``
+``make scan-sim-clock-bad``, final and placed       chains 5, 7 and 15 fail, ``SCAN FAIL 3 of 16 chains``            6 s, 5 s
+netlist
+=================================================== ================================================================ ==========
+
+On the final netlist the bad clock case reports, among others::
+
+    scan shift: FAIL chain  5 is listed on ring_clk, and its output moves while only core_clk runs
+    scan shift: FAIL chain 15 is listed on core_clk, and its flops do not shift while only core_clk runs
+    scan shift: FAIL chain  5 is listed on ring_clk, and its flops do not shift while only ring_clk runs
+
+With the earlier bench, which pulsed both clocks together, the same swapped list gave ``SCAN PASS 16 chains``, so ``make scan-sim-clock-bad`` failed.
+
 Four-state check of the final netlist
 -------------------------------------
 

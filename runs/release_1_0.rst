@@ -25,4 +25,4 @@ Coverage                         100% of lines and branches
 
 Every own check passed: layers and bands, scan shift through the 16 chains, the four-state checks of the RTL and of the final netlist, SLVT 2.4%, port-register clocks, bus slack, the two-instance ring test, the hold buffer table (3,042), the bad cases of the views and equivalence of the final netlist (25 s). ``make views`` then checked the abstract, both models and both SDC files again, and each passed.
 
-The integration tables, the bus plan and the latency report were generated from this run's layout and sign-off folder. After the release, the scan chain list of the clock tree stage was found to name the wrong clock for chains 5, 7 and 15. The netlist was right and the scan shift simulation passed, since it runs both clocks all the time and cannot tell a chain's clock. The next commit takes the clock from the first stitch. Its clock tree stage, rerun on its own, wrote a database byte-equal to the release one and a list with the same flops in the same order, now with chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, and the scan shift simulation of the release netlist passed with that list.
+The integration tables, the bus plan and the latency report were generated from this run's layout and sign-off folder. After the release, the scan chain list of the clock tree stage was found to name the wrong clock for chains 5, 7 and 15. The netlist was right and the scan shift simulation passed, since it then ran both clocks all the time and could not tell a chain's clock. The next commit takes the clock from the first stitch. Its clock tree stage, rerun on its own, wrote a database byte-equal to the release one and a list with the same flops in the same order, now with chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, and the scan shift simulation of the release netlist passed with that list. The scan shift simulation has since been changed to shift each clock's chains with the other clock held low, and it fails on the corrected list with the clocks of chains 5, 7 and 15 swapped, as the release's list named them (run record Own checks on the final layout).

@@ -50,6 +50,7 @@ check flow make gpl
 # scan shift through every chain, four-state reset check, Vt share, each with its bad input
 check scan-sim make scan-sim
 check scan-sim-rejects-bad-chain make scan-sim-bad
+check scan-sim-rejects-wrong-clock make scan-sim-clock-bad
 check xcheck make xcheck
 check xcheck-rejects-missing-reset make xcheck-bad
 check vt make check-vt

@@ -26,7 +26,7 @@ module scan_shift_tb;
   int seed;
   bit pattern [CHAINS][MAX_SHIFTS + 1];
   logic seen [CHAINS][MAX_SHIFTS + 1];
-  int finished;
+  bit failed [CHAINS];
 
   qep dut (
     .core_clk       (core_clk),
@@ -52,14 +52,9 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
-  // Run both clocks at the shift rate of 100 MHz. The ring clock is
-  // offset by 3 ns so that no edge of the two clocks coincides.
-  always #5 core_clk = ~core_clk;
-
-  initial begin
-    #3;
-    forever #5 ring_clk = ~ring_clk;
-  end
+  function automatic string clock_name(input int ring);
+    return ring ? "ring_clk" : "core_clk";
+  endfunction
 
   // Draw a pattern bit from a 32-bit xorshift, one state a chain
   function automatic bit next_bit(ref int unsigned state);
@@ -69,24 +64,31 @@ module scan_shift_tb;
     return state[31];
   endfunction
 
-  // Shift the chains of one clock, sampling after every rising edge
+  // Pulse one clock at the shift rate of 100 MHz
+  task automatic pulse(input int ring);
+    #5;
+    if (ring)
+      ring_clk = 1'b1;
+    else
+      core_clk = 1'b1;
+    #5;
+    if (ring)
+      ring_clk = 1'b0;
+    else
+      core_clk = 1'b0;
+  endtask
+
+  // Shift with one clock only, sampling every chain between pulses and
+  // feeding only the chains listed on that clock
   task automatic shift_domain(input int ring);
     for (int step = 0; step <= shifts; step++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (on_ring[chain] == ring) begin
-          seen[chain][step] = scan_out[chain];
+        seen[chain][step] = scan_out[chain];
+        if (on_ring[chain] == ring)
           scan_in[chain] = pattern[chain][step];
-        end
       end
-      if (step < shifts) begin
-        if (ring) begin
-          @(posedge ring_clk);
-          @(negedge ring_clk);
-        end else begin
-          @(posedge core_clk);
-          @(negedge core_clk);
-        end
-      end
+      if (step < shifts)
+        pulse(ring);
     end
   endtask
 
@@ -99,9 +101,72 @@ module scan_shift_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit held_still(input int chain);
+    for (int step = 1; step <= shifts; step++) begin
+      if (seen[chain][step] !== seen[chain][0])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Judge the chains after the phase of one clock
+  task automatic check_domain(input int ring);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int delay;
+      bit invert;
+      int found;
+      bit found_invert;
+
+      // Chains of the other clock must not move
+      if (on_ring[chain] != ring) begin
+        if (!held_still(chain)) begin
+          failed[chain] = 1'b1;
+          $display("scan shift: FAIL chain %2d is listed on %s, and its output moves while only %s runs",
+                   chain, clock_name(on_ring[chain]), clock_name(ring));
+        end
+        continue;
+      end
+
+      // Compare the output with the pattern, delayed by the chain's length
+      // and inverted once for every flop, since SDFH has only QN
+      delay = length[chain];
+      invert = delay[0];
+      if (comes_out(chain, delay, invert)) begin
+        $display("scan shift: chain %2d on %s, %0d flops, pattern out after %0d shifts%s, pass", chain,
+                 clock_name(ring), delay, delay, invert ? " inverted" : "");
+        continue;
+      end
+      failed[chain] = 1'b1;
+      if (held_still(chain)) begin
+        $display("scan shift: FAIL chain %2d is listed on %s, and its flops do not shift while only %s runs",
+                 chain, clock_name(ring), clock_name(ring));
+        continue;
+      end
+
+      // Look for the delay at which the pattern does come out
+      found = -1;
+      found_invert = 1'b0;
+      for (int trial = 1; trial <= shifts - MARGIN && found < 0; trial++) begin
+        for (int polarity = 0; polarity < 2 && found < 0; polarity++) begin
+          if (comes_out(chain, trial, polarity[0])) begin
+            found = trial;
+            found_invert = polarity[0];
+          end
+        end
+      end
+      if (found < 0)
+        $display("scan shift: FAIL chain %2d is listed on %s with %0d flops, and its pattern never comes out whole",
+                 chain, clock_name(ring), delay);
+      else
+        $display("scan shift: FAIL chain %2d is listed on %s with %0d flops, and its pattern comes out after %0d shifts%s",
+                 chain, clock_name(ring), delay, found, found_invert ? " inverted" : "");
+    end
+  endtask
+
   initial begin
     int failures;
     int longest;
+    int listed;
     int unsigned state;
     realtime start;
 
@@ -132,51 +197,25 @@ module scan_shift_tb;
       for (int step = 0; step <= shifts; step++)
         pattern[chain][step] = next_bit(state);
     end
-
     $display("scan shift: %0d shifts on each clock, longest chain %0d, seed %0d", shifts, longest, seed);
-    start = $realtime;
-    fork
-      shift_domain(0);
-      shift_domain(1);
-    join
-    $display("scan shift: shifted in %0.0f ns of simulated time", $realtime - start);
 
-    // Compare each chain's output with its pattern, delayed by its length
-    // and inverted once for every flop, since SDFH has only QN
-    failures = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      int delay;
-      bit invert;
-      int found;
-      bit found_invert;
-      delay = length[chain];
-      invert = delay[0];
-      if (comes_out(chain, delay, invert)) begin
-        $display("scan shift: chain %2d on %s, %0d flops, pattern out after %0d shifts%s, pass", chain,
-                 on_ring[chain] ? "ring_clk" : "core_clk", delay, delay, invert ? " inverted" : "");
-        continue;
-      end
-      failures++;
-
-      // Look for the delay at which the pattern does come out
-      found = -1;
-      found_invert = 1'b0;
-      for (int trial = 1; trial <= shifts - MARGIN && found < 0; trial++) begin
-        for (int polarity = 0; polarity < 2 && found < 0; polarity++) begin
-          if (comes_out(chain, trial, polarity[0])) begin
-            found = trial;
-            found_invert = polarity[0];
-          end
-        end
-      end
-      if (found < 0)
-        $display("scan shift: FAIL chain %2d is listed with %0d flops, and its pattern never comes out whole",
-                 chain, delay);
-      else
-        $display("scan shift: FAIL chain %2d is listed with %0d flops, and its pattern comes out after %0d shifts%s",
-                 chain, delay, found, found_invert ? " inverted" : "");
+    // Shift each clock's chains in a phase of their own, with the other
+    // clock held low, so that a chain listed on the wrong clock stands still
+    for (int ring = 0; ring < 2; ring++) begin
+      listed = 0;
+      for (int chain = 0; chain < CHAINS; chain++)
+        listed += (on_ring[chain] == ring);
+      $display("scan shift: shifting %0d chain%s listed on %s, %s held low", listed, listed == 1 ? "" : "s",
+               clock_name(ring), clock_name(!ring));
+      start = $realtime;
+      shift_domain(ring);
+      $display("scan shift: shifted on %s in %0.0f ns of simulated time", clock_name(ring), $realtime - start);
+      check_domain(ring);
     end
 
+    failures = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      failures += failed[chain];
     if (failures) begin
       $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
       $error("scan chains broken");
