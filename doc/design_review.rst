@@ -3,6 +3,8 @@ Mangaia-QEP design review
 
 The plan was read against the statement of work by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
+Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1, which adds the two row counts to the signed-off database of release 1.0 (Mangaia-QEP interface, section Row counts). One minor point needs no row: writes to 0x04 to 0x07 are refused while an apply is pending, as every write is.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -92,3 +94,28 @@ The plan was read against the statement of work by reviewers who had no part in 
      - medium
      - A sticky refused flag in the ring node goes out with every reply; the acceptance edges after each reset are specified.
      - ``+test=core_reset``
+   * - E1
+     - A chunk with ``in_tlast`` on beat 9 is discarded, and one edge later ``take_marker`` raises ``row_issue`` while no row issues. A count driven by ``row_issue`` therefore gains one for every discarded chunk.
+     - high
+     - Rows issued counts a strobe of rows alone, the registered take of a row, on a new net from the column buffer.
+     - ``+test=framing``, ``+test=random`` (short and overlong chunks among good ones, both counts checked against the model); planted fault ``e1`` of the ECO sign-off
+   * - E2
+     - An apply executes at ``c1`` while the old query's last chunk waits for credits. At ``c2`` a read of 0x04 returns ``0x2345`` and captures ``0x0001``, at ``c3`` the copy clears the count and the holding register, and at ``c4`` a read of 0x05 returns 0. The controller assembles ``0x0000_2345``, a value that the count never held.
+     - high
+     - The holding registers are cleared by a core reset only. A read at the edge of the copy returns and captures the count before the copy.
+     - ``+test=reload`` (a read of 0x04 while the apply is pending with 0x05 after the copy, and one at the edge of the copy); planted fault ``e2``
+   * - E3
+     - Synthesizing the patched configuration unit and inserting its read cone either removes the released mux over 876 stored bits, which the frozen placement check rejects, or duplicates it at about 860 more gates. A detailed placement after repair can also move existing cells.
+     - high
+     - The released mux stays whole, and the new words join it through one new 2:1 stage per response bit ahead of the held response. Only new cells are legalized, and repair resizes an existing cell only where the new size fits in place.
+     - the ECO sign-off's frozen check (placement, ports, pins, pin order, outline) and its cells-added goal
+   * - E4
+     - The last row of a query is read from the column buffer at edge ``t`` and survives. The output buffer writes it at ``t + 21``, and the registered keep strobe reaches the count at ``t + 22``, the earliest edge of the copy. Coded as ``(copy ? 0 : count) + keep``, the count starts the new query at 1.
+     - medium
+     - The clear wins (Mangaia-QEP interface, section Requests on one resource), and the controller reads a query's totals after its last ``out_tlast`` beat and before the apply.
+     - ``+test=reload`` (an apply at the shortest drain after a surviving last row, both counts read as 0 afterwards); planted fault ``e4``
+   * - E5
+     - The nearest clock leaf can be a gated one. A count flop joined to a leaf of the active set's clock, which is enabled only at a copy or a reset, never advances, and equivalence fails only once the ECO is built.
+     - medium
+     - New flops join the nearest ungated ``core_clk`` leaf.
+     - equivalence of the ECO netlist with the patched RTL; the sign-off's gate-level bench (``gatesim``) of the ECO netlist; the ECO script's check that no clock gate lies between a new flop's leaf and the root

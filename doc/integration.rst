@@ -84,7 +84,7 @@ If you give each instance resets of its own, note these consequences:
 Changing the query
 ------------------
 
-To change the query of an instance, stop its input stream after the last page of the old query, write the new words, send an apply, and resume the stream only after a reply shows the status address with "applied" set (Mangaia-QEP interface, section Apply). A write that reaches the instance while its apply is pending is refused and sets "write refused", so send every word before the apply. The apply waits until the column buffer and the pipeline are empty, and the output buffer may still hold beats of the old query when it happens.
+To change the query of an instance, stop its input stream after the last page of the old query, write the new words, send an apply, and resume the stream only after a reply shows the status address with "applied" set (Mangaia-QEP interface, section Apply). From release 1.1 on, read the query's totals at 0x04 to 0x07 (Mangaia-QEP interface, section Row counts) after the ``out_tlast`` beat of its last chunk has left the instance and before you send the apply, because the copy clears the counts. A write that reaches the instance while its apply is pending is refused and sets "write refused", so send every word before the apply. The apply waits until the column buffer and the pipeline are empty, and the output buffer may still hold beats of the old query when it happens.
 
 Each instance applies on its own. You can change the query of one instance while the other keeps filtering, and to change both you follow the rule for each, addressing them by their hop counts.
 

@@ -133,24 +133,28 @@ Configuration words
 
 Writes go to a shadow set. An apply copies the shadow set to the active set that the datapath uses. Reads return the shadow word, masked to the bits that exist. Bits not listed read 0 and ignore writes, and so do unlisted addresses. ``N`` is ``CELLS_PER_STAGE``, which is 5.
 
-=============================== ====== =====================================================
-Address                         Bits   Field
-=============================== ====== =====================================================
-``0x00`` status (read only)     0      applied
-                                1      apply pending
-                                2      write refused (sticky)
-                                3      framing error (sticky)
-                                11:8   ``N``
-``0x01`` control (reads 0)      2      1 clears write refused
-                                3      1 clears framing error
-``0x02`` predicate              3:0    source
-                                4      enable
-                                5      invert
-``0x08 + L`` output lane ``L``  3:0    source
-``0x10 + L`` delay lane ``L``   4:0    source
-``0x18 + P`` delay pair ``P``   4:0    delay setting ``d``
-``0x20 s + 4 j + w``            15:0   word ``w`` of cell ``j`` of stage ``s`` (below)
-=============================== ====== =====================================================
+======================================== ====== ==========================================================
+Address                                  Bits   Field
+======================================== ====== ==========================================================
+``0x00`` status (read only)              0      applied
+                                         1      apply pending
+                                         2      write refused (sticky)
+                                         3      framing error (sticky)
+                                         11:8   ``N``
+``0x01`` control (reads 0)               2      1 clears write refused
+                                         3      1 clears framing error
+``0x02`` predicate                       3:0    source
+                                         4      enable
+                                         5      invert
+``0x04`` rows issued, low (read only)    15:0   bits 15:0 of rows issued, from release 1.1
+``0x05`` rows issued, high (read only)   15:0   bits 31:16 of rows issued, as captured by the last read of 0x04
+``0x06`` rows kept, low (read only)      15:0   bits 15:0 of rows kept, from release 1.1
+``0x07`` rows kept, high (read only)     15:0   bits 31:16 of rows kept, as captured by the last read of 0x06
+``0x08 + L`` output lane ``L``           3:0    source
+``0x10 + L`` delay lane ``L``            4:0    source
+``0x18 + P`` delay pair ``P``            4:0    delay setting ``d``
+``0x20 s + 4 j + w``                     15:0   word ``w`` of cell ``j`` of stage ``s`` (below)
+======================================== ====== ==========================================================
 
 Cell words, for stage ``s`` from 1 to 4 and cell ``j`` from 0 to ``N - 1``:
 
@@ -228,6 +232,28 @@ The output buffer may still hold beats. A second apply while one is pending chan
 
 To change the query, stop the input stream after the last page of the old query, write the new words, send apply, and resume the stream only after a reply shows the status address with "applied" set.
 
+Row counts
+----------
+
+From release 1.1 on, the block keeps two 32-bit counts of the rows that pass through it, which you read at 0x04 to 0x07. In release 1.0 these are unlisted addresses, so they read 0 and ignore writes. The counts add no port and change neither the throughput nor the latencies above.
+
+For a row whose column-buffer read is at edge ``r``:
+
+============= ==================================================== ===============================================
+Count         Advances by one for                                  At edge
+============= ==================================================== ===============================================
+rows issued   every row read from the column buffer                ``r + 1``
+rows kept     every surviving row written to the output buffer     ``r + 22``, one edge after the write at ``r + 21``
+============= ==================================================== ===============================================
+
+Markers are not counted. A discarded chunk issues no rows, so it adds nothing to either count, and a row that the final predicate drops counts as issued but not as kept. A read that the core executes at edge ``e`` returns the count as it stood just before ``e``. It therefore includes every row read from the column buffer at edge ``e - 2`` or earlier, and every surviving row written to the output buffer at ``e - 2`` or earlier (a row read from the column buffer at ``e - 23`` or earlier). Each count wraps modulo 2^32 without a flag. At one row per cycle it wraps after about 4.3 s, so read it at least that often.
+
+Each count is read as two words. A read of the low word (0x04 or 0x06) returns bits 15:0 of the count and, at the same edge, copies bits 31:16 of that same value into a holding register, which the high word (0x05 or 0x07) returns. Read the low word and then the high word to get one coherent 32-bit value. The pair stays coherent however many rows pass between the two reads, and also when the copy of an apply falls between them. Before the first read of its low word after a core reset, a high word reads 0. Both are answered like any other read, in the reply to a later read (section Configuration ring). The four words are read only. A write to them changes nothing, and like every write it is refused while an apply is pending.
+
+A core reset clears both counts and both holding registers. The copy of an apply clears both counts at its edge, so every query starts from 0. It leaves the holding registers alone, because reads still execute while the apply is pending. A read executed at the edge of the copy returns and captures the count before the copy. No row issues at the edge of the copy. When the copy comes at the earliest drain, 22 cycles after the last issue, the keep event of the old query's last surviving row reaches the count at exactly that edge. The clear wins, because the row belongs to the old query. A ring reset leaves the counts and holding registers alone.
+
+To collect a query's totals, read both counts after the ``out_tlast`` beat of its last chunk has left the block and before you send the apply, since the copy clears them.
+
 Requests on one resource
 ------------------------
 
@@ -248,6 +274,8 @@ answer to a read and a new read in one cycle        the answer is for an earlier
 reply from the first of two chained blocks          forwarded unchanged by the second (opcode 4)
 frame during a ring reset                           dropped, nothing forwarded
 command during a core reset                         refused, refused flag set
+keep event of a last row at the edge of the copy    the clear wins, so the new query starts with rows kept at 0
+read of a low count word at the edge of the copy    returns and captures the count before the copy, and the high word read later gives the same value
 =================================================== ====================================================================
 
 Resets
