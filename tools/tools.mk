@@ -17,14 +17,21 @@ progress = sed -u -n -e '/^[a-z][a-z ]*: /p' -e '/^ERROR\|^Error\|\[ERROR/p'
 run_synthesis = rm -rf $(BUILD)/1_synth_stages && $(SYNTH) tools/synth.tcl 2>&1 \
 	| tee $(BUILD)/1_synth.log | $(progress)
 
-# Layout stage $(1), from flow/$(1).tcl, with its log named $(2) if given.
-# A constraint whose objects all go during the stage matches nothing from
-# then on, so the stage fails.
-run_layout = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 \
-	| tee $(BUILD)/$(or $(2),$(1)).log | $(progress) \
-	&& if grep -q '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(or $(2),$(1)).log; then \
-		grep '^\[WARNING STA-[0-9]*\] .* is dropped:' $(BUILD)/$(or $(2),$(1)).log | cut -c1-200; \
+# Layout stage $(1), from flow/$(1).tcl, logged to $(2). A constraint
+# whose objects all go during the stage matches nothing from then on, so
+# the stage fails.
+run_layout_logged = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 \
+	| tee $(2) | $(progress) \
+	&& if grep -q '^\[WARNING STA-[0-9]*\] .* is dropped:' $(2); then \
+		grep '^\[WARNING STA-[0-9]*\] .* is dropped:' $(2) | cut -c1-200; \
 		echo "$(1): constraints were dropped"; exit 1; fi
+
+# Layout stage $(1) of the block, with its log named $(2) if given
+run_layout = $(call run_layout_logged,$(1),$(BUILD)/$(or $(2),$(1)).log)
+
+# synthesis of the ECO's new logic alone, module $(1) from files $(2)
+run_eco_synthesis = BUILD_DIR=$(ECO) ECO_MODULE=$(1) ECO_RTL_FILES="$(2)" $(SYNTH) tools/eco_synth.tcl 2>&1 \
+	| tee $(ECO)/7_0_logic.log | $(progress)
 
 # Equivalence of $(EQUIVALENCE_NETLIST) with the RTL. The check refuses a
 # path through a link and inputs in its working folder, so it runs in the
