@@ -123,12 +123,14 @@ $(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl $(SDC_FILES)
 $(BUILD)/5_route.odb: $(STAMPS)/route.md5
 	@ROUTE_STEP=detailed $(call run_layout,route,detailed_route)
 
-# repair of what the extracted routes still miss, routed incrementally
+# repair of what the extracted routes still miss, routed incrementally, in
+# the functional mode and then in the shift mode
 $(STAMPS)/eco.md5: $(BUILD)/5_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.md5
 	@$(call run_layout,eco)
+	@ECO_MODE=shift $(call run_layout,eco,eco_shift)
 
 # fill, final checks, final views and timing on extracted parasitics
 $(STAMPS)/final.md5: $(BUILD)/5_2_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES)

@@ -3,11 +3,56 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build/5_route.odb
+# One mode a session: func repairs the routed database, and shift then
+# looks at the scan shift mode on the result. An ECO names its own
+# databases and the list of its released cells.
+set mode func
+if {[info exists ::env(ECO_MODE)]} {
+  set mode $::env(ECO_MODE)
+}
+set sdc [dict get [dict create func $::env(SDC_FUNC) shift constraints/shift.sdc] $mode]
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+set input [expr {$mode eq "func" ? "$build/5_route.odb" : "$build/5_2_eco.odb"}]
+set output $build/5_2_eco.odb
+set stage $build/5_2_eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+  set output $::env(ECO_OUTPUT)
+  set stage [file rootname $output]
+  set suffix ""
+}
+
+read_db $input
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints $sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+puts "eco: $mode mode on $input"
+
+# In an ECO every released cell keeps its master and place. Repair may
+# still buffer their nets.
+set setup_options {}
+set locked {}
+if {[info exists ::env(ECO_RELEASED)]} {
+  lappend setup_options -skip_cell_moves
+  set released_file [open $::env(ECO_RELEASED)]
+  set kept 0
+  foreach line [split [string trim [read $released_file]] \n] {
+    set name [lindex $line 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: released cell $name is missing"
+    }
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    incr kept
+  }
+  close $released_file
+  puts "eco: $kept released cells kept as they are"
+}
 
 # Time the routed design on its extracted parasitics
 proc time_extracted {spef} {
@@ -58,19 +103,19 @@ proc snapshot {} {
   return $cells
 }
 
-time_extracted $build/5_2_eco_before.spef
+time_extracted ${stage}${suffix}_before.spef
 set before [violations]
 puts "eco: before, [describe $before]"
 set cells_before [snapshot]
 
-set report [open $build/5_2_eco.rpt w]
+set report [open ${stage}${suffix}.rpt w]
 puts $report "before: [describe $before]"
 
 if {[missed $before]} {
   # Repair on the extracted parasitics, then route what changed
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup {*}$setup_options
   repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
@@ -99,20 +144,21 @@ if {[missed $before]} {
   global_route -end_incremental
   global_connect
 
-  file delete -force $build/5_2_eco_drc.rpt
-  detailed_route -output_drc $build/5_2_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set drc_file ${stage}${suffix}_drc.rpt
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   set markers 0
-  if {[file exists $build/5_2_eco_drc.rpt]} {
-    set drc [open $build/5_2_eco_drc.rpt]
+  if {[file exists $drc_file]} {
+    set drc [open $drc_file]
     set markers [regexp -all -line {^\s*violation type} [read $drc]]
     close $drc
   }
   if {$markers} {
-    error "eco: $markers routing violations left, listed in $build/5_2_eco_drc.rpt"
+    error "eco: $markers routing violations left, listed in $drc_file"
   }
   puts "eco: [dict size $touched] nets routed again with no violations"
   puts $report "nets routed again: [dict size $touched]"
-  time_extracted $build/5_2_eco_after.spef
+  time_extracted ${stage}${suffix}_after.spef
 } else {
   puts "eco: nothing to repair"
   puts $report "nets routed again: 0"
@@ -152,5 +198,16 @@ if {[missed $after]} {
   puts "eco: violations remain for the sign-off to show"
 }
 
-write_db $build/5_2_eco.odb
+# A shift pass with nothing to repair leaves the database as it was
+if {[info exists ::env(ECO_RELEASED)]} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {$output ne $input || [missed $before]} {
+  write_db $output
+}
 puts "eco: done"
