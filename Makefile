@@ -37,7 +37,8 @@ include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean
+.PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean \
+	eco1 eco1-sources eco1-synth eco1-views eco1-own-checks
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -142,6 +143,117 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.md5
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@
 
+# ECO 1: row counts, made on the routed release 1.0 layout. The patch in
+# eco/ changes a copy of the RTL and the testbench; the release sources
+# and their layout stay as they are.
+RELEASE := build/$(DESIGN)
+ECO := build/eco1
+ECO_STAMPS := $(ECO)/stamps
+ECO_SOURCES := $(ECO)/src
+ECO_PATCH := eco/row_counts.patch
+ECO_MODULE := qep_row_counts
+eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+# settings of every ECO layout stage
+eco_layout = BUILD_DIR=$(RELEASE) ECO_DIR=$(ECO) ECO_RELEASED=$(ECO)/7_1_insert_released.txt
+
+eco1: $(ECO)/8_final.gds eco1-synth
+eco1-sources: $(ECO)/design.json
+
+# patched copy of the sources
+$(ECO_STAMPS)/sources.md5: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json scripts/eco_design.py
+	$(stamp)
+
+$(ECO)/design.json: $(ECO_STAMPS)/sources.md5
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb design.json $(ECO_SOURCES)/
+	@patch -s -p1 -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SOURCES)"
+	@python3 scripts/eco_design.py --sources $(ECO_SOURCES) --out $@
+
+# the patched design synthesized whole, for the sign-off's equivalence
+eco1-synth: $(ECO)/design.json
+	@$(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(eco_rtl_files)" synth
+
+# the new logic alone, which the ECO inserts
+$(ECO_STAMPS)/logic.md5: $(ECO_STAMPS)/sources.md5 tools/eco_synth.tcl
+	$(stamp)
+
+$(ECO)/7_0_logic.v: $(ECO_STAMPS)/logic.md5 $(ECO)/design.json
+	@$(call run_eco_synthesis,$(ECO_MODULE),$(ECO_SOURCES)/rtl/qep_pkg.sv $(ECO_SOURCES)/rtl/$(ECO_MODULE).sv)
+
+# released nets that the new logic reads, with their polarity
+$(ECO_STAMPS)/nets.md5: $(RELEASE)/6_final.v scripts/eco_nets.py
+	$(stamp)
+
+$(ECO)/7_0_nets.tcl: $(ECO_STAMPS)/nets.md5
+	@python3 scripts/eco_nets.py --platform $(PLATFORM_DIR) --netlist $(RELEASE)/6_final.v --out $@
+
+# insertion, placement of the new cells, clock leaves and scan
+$(ECO_STAMPS)/insert.md5: $(RELEASE)/6_final.odb $(RELEASE)/4_cts_scan_chains.txt $(ECO)/7_0_logic.v \
+		$(ECO)/7_0_nets.tcl $(SETUP) flow/eco_insert.tcl
+	$(stamp)
+
+$(ECO)/7_1_insert.odb $(ECO)/7_1_scan_chains.txt &: $(ECO_STAMPS)/insert.md5
+	@$(eco_layout) $(call run_layout_logged,eco_insert,$(ECO)/eco_insert.log)
+
+# repair of the new logic on global routes, and incremental routing
+$(ECO_STAMPS)/route.md5: $(ECO)/7_1_insert.odb $(SETUP) flow/eco_route.tcl $(SDC_FILES)
+	$(stamp)
+
+$(ECO)/7_2_route.odb: $(ECO_STAMPS)/route.md5
+	@$(eco_layout) $(call run_layout_logged,eco_route,$(ECO)/eco_route.log)
+
+# timing ECO on extracted parasitics, one mode a session
+$(ECO_STAMPS)/func.md5: $(ECO)/7_2_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
+	$(stamp)
+
+$(ECO)/7_3_func.odb: $(ECO_STAMPS)/func.md5
+	@$(eco_layout) ECO_MODE=func ECO_INPUT=$(ECO)/7_2_route.odb ECO_OUTPUT=$@ \
+		$(call run_layout_logged,eco,$(ECO)/eco_func.log)
+
+$(ECO_STAMPS)/shift.md5: $(ECO)/7_3_func.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
+	$(stamp)
+
+$(ECO)/7_4_shift.odb: $(ECO_STAMPS)/shift.md5
+	@$(eco_layout) ECO_MODE=shift ECO_INPUT=$(ECO)/7_3_func.odb ECO_OUTPUT=$@ \
+		$(call run_layout_logged,eco,$(ECO)/eco_shift.log)
+
+# fill, final views and timing, and the count of changes
+$(ECO_STAMPS)/final.md5: $(ECO)/7_4_shift.odb $(SETUP) flow/eco_finish.tcl $(SDC_FILES)
+	$(stamp)
+
+$(ECO)/8_final.odb $(ECO)/8_final.def $(ECO)/8_final.v $(ECO)/8_final.spef &: $(ECO_STAMPS)/final.md5
+	@$(eco_layout) $(call run_layout_logged,eco_finish,$(ECO)/eco_finish.log)
+	@cat $(ECO)/8_final_changes.rpt
+
+$(ECO_STAMPS)/gds.md5: $(ECO)/8_final.def scripts/gds.py
+	$(stamp)
+
+$(ECO)/8_final.gds: $(ECO_STAMPS)/gds.md5
+	@$(PYTHON_EXE) scripts/gds.py --def $(ECO)/8_final.def --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram7_256x32|fakeregfile_64x64' \
+		--out $@ 2>&1 | tee $(ECO)/gds.log
+
+# hand-off views of the ECO layout
+ECO_VIEWS = VIEWS_DATABASE=$(ECO)/8_final.odb VIEWS_DEF=$(ECO)/8_final.def VIEWS_NETLIST=$(ECO)/8_final.v \
+	VIEWS_SPEF=$(ECO)/8_final.spef VIEWS_GDS=$(ECO)/8_final.gds VIEWS_DIR=$(ECO)/views
+
+eco1-views: $(ECO)/8_final.gds
+	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+# The own checks on the ECO layout: floorplan, bands and layers, scan shift
+# through every chain with the new flops, four states on the netlist, and
+# equivalence with the patched RTL
+eco1-own-checks: $(ECO)/8_final.def $(ECO)/8_final.v eco1-synth
+	python3 scripts/check_floorplan.py --def $(ECO)/8_final.def --floorplan-def $(RELEASE)/2_floorplan.def \
+		--chains $(ECO)/7_1_scan_chains.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO)/8_final.v SCAN_CHAINS=$(ECO)/7_1_scan_chains.txt \
+		CHECKS=$(ECO)/checks
+	$(MAKE) --no-print-directory xcheck-gates XCHECK_NETLIST=$(ECO)/8_final.v CHECKS=$(ECO)/checks
+	$(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(eco_rtl_files)" EQUIVALENCE_NETLIST=$(ECO)/8_final.v \
+		EQUIVALENCE_DIR=$(BUILD_ROOT)/eco1/equivalence_8_final equivalence
+
 # GDS from the routed DEF with the cells' own layouts. The SRAM abstracts
 # have no layout, so they stay empty cells.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -169,10 +281,19 @@ SIGNOFF_JOBS := 8
 # Give SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# Release 1.0 is built and signed off first, then ECO 1 on its routed
+# layout. Every sign-off and every set of own checks runs, and the first
+# failure decides the exit code.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
-	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	signoff run signoff/qep.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); release=$$?; \
+	$(MAKE) own-checks; release_checks=$$?; \
+	$(MAKE) eco1 eco1-views; eco_build=$$?; \
+	signoff run signoff/qep_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); eco=$$?; \
+	$(MAKE) eco1-own-checks; eco_checks=$$?; \
+	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco, own checks $$eco_checks"; \
+	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks; do [ $$code -eq 0 ] || exit $$code; done
 
 # The project's own checks beside the sign-off command, on the final layout
 own-checks: $(BUILD)/6_final.def
@@ -212,7 +333,7 @@ ci:
 	bash scripts/run_ci.sh
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 # hand-off views
 
@@ -361,6 +482,7 @@ check-views-sdc-bad: $(VIEWS_DIR)/qep_func.sdc $(VIEWS_NETLIST)
 # nothing of the layout is rebuilt.
 RUN ?=
 RUN_LAYOUT ?= $(BUILD)
+RUN_FINAL ?= 6_final
 RUN_SIGNOFF ?= build/signoff/$(DESIGN)
 RUN_COMMIT ?=
 DOCS_SCRATCH ?= build/docs/$(or $(RUN),unnamed)
@@ -371,18 +493,18 @@ DOCS_OUT ?= doc/generated
 integration-docs:
 	@test -n "$(RUN)" || { echo "integration docs: name the run, as in make integration-docs RUN=signoff-4"; exit 1; }
 	@mkdir -p $(DOCS_SCRATCH)
-	@echo "integration docs: bus slack and port clocks of $(RUN_LAYOUT)/6_final.odb"
-	@$(MAKE) --no-print-directory bus-plan BUS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+	@echo "integration docs: bus slack and port clocks of $(RUN_LAYOUT)/$(RUN_FINAL).odb"
+	@$(MAKE) --no-print-directory bus-plan BUS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
 		BUS_REPORT=$(DOCS_SCRATCH)/bus_slack.rpt CHECKS=$(DOCS_SCRATCH)
-	@$(MAKE) --no-print-directory bus-plan BUS_LIST=scripts/ring_ports.tcl BUS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+	@$(MAKE) --no-print-directory bus-plan BUS_LIST=scripts/ring_ports.tcl BUS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
 		BUS_REPORT=$(DOCS_SCRATCH)/ring_slack.rpt CHECKS=$(DOCS_SCRATCH)/ring
-	@$(MAKE) --no-print-directory check-port-clocks PORT_CLOCKS_DATABASE=$(RUN_LAYOUT)/6_final.odb \
+	@$(MAKE) --no-print-directory check-port-clocks PORT_CLOCKS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
 		PORT_CLOCKS_REPORT=$(DOCS_SCRATCH)/port_clocks.rpt CHECKS=$(DOCS_SCRATCH)
-	@echo "integration docs: band and layer check of $(RUN_LAYOUT)/6_final.def"
-	@python3 scripts/check_floorplan.py --def $(RUN_LAYOUT)/6_final.def --only bands,layers \
+	@echo "integration docs: band and layer check of $(RUN_LAYOUT)/$(RUN_FINAL).def"
+	@python3 scripts/check_floorplan.py --def $(RUN_LAYOUT)/$(RUN_FINAL).def --only bands,layers \
 		> $(DOCS_SCRATCH)/bands.log 2>&1; tail -1 $(DOCS_SCRATCH)/bands.log
 	@python3 scripts/integration_figures.py --run $(RUN) $(if $(RUN_COMMIT),--commit $(RUN_COMMIT)) \
-		--layout $(RUN_LAYOUT) --signoff $(RUN_SIGNOFF) --bus-report $(DOCS_SCRATCH)/bus_slack.rpt \
+		--layout $(RUN_LAYOUT) --final $(RUN_FINAL) --signoff $(RUN_SIGNOFF) --bus-report $(DOCS_SCRATCH)/bus_slack.rpt \
 		--port-clocks $(DOCS_SCRATCH)/port_clocks.rpt --band-log $(DOCS_SCRATCH)/bands.log \
 		--ring-report $(DOCS_SCRATCH)/ring_slack.rpt --out $(DOCS_OUT)
 

@@ -1032,7 +1032,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the integration and bus plan tables of one run.")
     parser.add_argument("--run", required=True, help="name of the run, as in the run table")
     parser.add_argument("--commit", default="", help="commit of the run (default: from the run table)")
-    parser.add_argument("--layout", required=True, help="folder with the run's 6_final.def")
+    parser.add_argument("--layout", required=True, help="folder with the run's routed DEF")
+    parser.add_argument("--final", default="6_final", help="name of the routed DEF in that folder, without .def")
     parser.add_argument("--signoff", required=True, help="the sign-off's output folder of the run")
     parser.add_argument("--bus-list", default="scripts/buses.tcl")
     parser.add_argument("--bus-report", required=True, help="bus check report on the run's database")
@@ -1050,7 +1051,7 @@ def main():
         # check that the sign-off judged this very layout
         report = read_report(args.signoff)
         judged_digest = layout_of_report(report)
-        def_path = os.path.join(args.layout, "6_final.def")
+        def_path = os.path.join(args.layout, f"{args.final}.def")
         if not os.path.isfile(def_path):
             fail(f"no routed layout at {def_path}")
         say(f"comparing {def_path} with the DEF that the sign-off judged")

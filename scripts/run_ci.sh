@@ -40,6 +40,10 @@ mkdir -p build
 # function checks of the sign-off command
 check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-function
 
+# the same function checks on ECO 1, the row counts, from the patched copy
+check eco1-sources make eco1-sources
+check eco1-function signoff run signoff/qep_eco1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-eco1-function
+
 # two chained instances, and the same test on a bad ring node
 check ring-pair make ring-pair
 check ring-pair-rejects-bad-node make ring-pair-bad
