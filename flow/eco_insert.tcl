@@ -165,8 +165,15 @@ foreach statement $statements {
   }
 }
 
+# The released names keep the escapes of their netlist before a bracket,
+# and the timer and the parasitics need the new names written alike
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc new_net {name} {
   set block [ord::get_db_block]
+  set name [escaped $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -181,7 +188,7 @@ set glue 0
 
 # invert each row strobe next to its flop
 dict for {port net} $inverted_inputs {
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${prefix}${port}_inverter]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] [escaped ${prefix}${port}_inverter]]
   puts "eco insert: $port from [$net getName] through an inverter"
   [$inverter findITerm A] connect $net
   set out [new_net ${prefix}$port]
@@ -202,7 +209,7 @@ foreach cell $cells {
   if {$master eq "NULL"} {
     error "eco insert: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $prefix$name]
+  set inst [odb::dbInst_create $block $master [escaped $prefix$name]]
   lappend added $inst
   dict for {pin net_name} $pins {
     if {$pin eq "CLK" && $net_name eq "clk"} {
