@@ -474,25 +474,34 @@ set core_flops {}
 dict for {name index} $scan_flops {
   if {[dict get $chain_clocks $index] eq "core_clk"} {
     set other [find_flop $name]
-    lappend core_flops [list {*}[centre $other] $other]
+    lappend core_flops [list {*}[centre $other] $other [[$other findITerm SE] getNet]]
   }
 }
 
-# nearest released scan flop of each new flop, for its scan enable
+# Each new flop takes the scan enable net of the nearest released scan
+# flop, with a few new loads on a net at most. The timer holds scan_en
+# constant in both modes, so repair would not see a slow edge there.
+set enable_limit 4
+set enable_loads {}
 foreach flop $flops {
   lassign [centre $flop] x y
   set best ""
   set best_distance 0
   foreach entry $core_flops {
-    lassign $entry ox oy other
+    lassign $entry ox oy other enable
+    if {[dict exists $enable_loads [$enable getName]] && [dict get $enable_loads [$enable getName]] >= $enable_limit} {
+      continue
+    }
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $other
+      set best $enable
       set best_distance $distance
     }
   }
-  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+  [$flop findITerm SE] connect $best
+  dict incr enable_loads [$best getName]
 }
+puts "eco insert: new flops on [dict size $enable_loads] scan enable nets"
 
 # order the new flops from the one nearest the centre of the rest outward
 set remaining $flops

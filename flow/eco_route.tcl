@@ -60,8 +60,13 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
 report_checks -path_delay max -corner slow
 
-# Repair slew, setup and hold, with the margins of the routing stages
+# Repair slew, setup and hold, with the margins of the routing stages.
+# Slew is repaired once more with scan_en free, because the timer checks
+# no slew on a net that case analysis holds constant.
 repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -skip_cell_moves
 repair_hold 10
 
