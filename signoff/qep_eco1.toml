@@ -43,3 +43,20 @@ built = "build/eco1/views/qep.lef"
 [[rebuilt]]
 committed = "views/qep_*.lib"
 built = "build/eco1/views/qep_*.lib"
+
+# planted faults for the ECO review's findings, in the patched copy, each
+# caught by its bench run
+[[fault]]
+name = "e1_rows_issued_count_markers"
+patch = "signoff/faults/e1_rows_issued_count_markers.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "e2_copy_clears_high_words"
+patch = "signoff/faults/e2_copy_clears_high_words.patch"
+fails = "bench:run/test=reload"
+
+[[fault]]
+name = "e4_keep_event_wins_over_copy"
+patch = "signoff/faults/e4_keep_event_wins_over_copy.patch"
+fails = "bench:run/test=reload"
