@@ -38,7 +38,7 @@ include tools/tests.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean \
-	eco1 eco1-sources eco1-synth eco1-views eco1-own-checks
+	eco1 eco1-sources eco1-synth eco1-views eco1-views-copy eco1-own-checks
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -241,6 +241,10 @@ ECO_VIEWS = VIEWS_DATABASE=$(ECO)/8_final.odb VIEWS_DEF=$(ECO)/8_final.def VIEWS
 
 eco1-views: $(ECO)/8_final.gds
 	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+# the ECO's abstract and models into the project for a commit
+eco1-views-copy: $(ECO)/8_final.gds
+	@$(MAKE) --no-print-directory views-copy $(ECO_VIEWS)
 
 # The own checks on the ECO layout: floorplan, bands and layers, scan shift
 # through every chain with the new flops, four states on the netlist, and
