@@ -15,3 +15,19 @@ qep,setup_slack_ns,0.034909
 qep,synth_cells,52353
 qep,timed_endpoints,58270
 qep,wire_length_um,563541
+qep-eco1,bench_latency_cycles,21
+qep-eco1,bench_rows_per_cycle,1
+qep-eco1,cell_area_um2,10189.7
+qep-eco1,core_area_um2,32148.9
+qep-eco1,die_area_um2,32148.9
+qep-eco1,excepted_endpoints,7012
+qep-eco1,exceptions,20
+qep-eco1,hold_slack_ns,0.007752
+qep-eco1,latency_spread_cycles,0
+qep-eco1,max_delays_ns,6
+qep-eco1,period_ns,1
+qep-eco1,power_mw,157.189
+qep-eco1,setup_slack_ns,0.034362
+qep-eco1,synth_cells,52862
+qep-eco1,timed_endpoints,58658
+qep-eco1,wire_length_um,570471
