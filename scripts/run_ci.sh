@@ -37,12 +37,26 @@ bad_floorplan_rejected() {
 
 mkdir -p build
 
+# The same function checks on ECO 1, the row counts, from the patched copy.
+# They take about as long as the rest, so they run beside it.
+eco_function() {
+  make eco1-sources \
+    && signoff run signoff/qep_eco1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4 \
+      --out build/signoff/ci-eco1-function
+}
+eco_function > build/ci-eco1-function.log 2>&1 &
+eco_function_pid=$!
+
+# wait for the ECO's function checks and show their log
+eco_function_done() {
+  local status=0
+  wait "${eco_function_pid}" || status=$?
+  cat build/ci-eco1-function.log
+  return "${status}"
+}
+
 # function checks of the sign-off command
 check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-function
-
-# the same function checks on ECO 1, the row counts, from the patched copy
-check eco1-sources make eco1-sources
-check eco1-function signoff run signoff/qep_eco1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-eco1-function
 
 # two chained instances, and the same test on a bad ring node
 check ring-pair make ring-pair
@@ -77,6 +91,8 @@ check early signoff run signoff/qep.toml --early build/qep/3_1_gpl.def --out bui
 # floorplan and scan targets, and the same check on a bad input
 check floorplan make check-floorplan
 check floorplan-rejects-bad-input bad_floorplan_rejected
+
+check eco1-function eco_function_done
 
 echo "failed checks: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
