@@ -98,7 +98,7 @@ Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1,
      - A chunk with ``in_tlast`` on beat 9 is discarded, and one edge later ``take_marker`` raises ``row_issue`` while no row issues. A count driven by ``row_issue`` therefore gains one for every discarded chunk.
      - high
      - Rows issued counts a strobe of rows alone, the registered take of a row, on a new net from the column buffer.
-     - ``+test=framing``, ``+test=random`` (short and overlong chunks among good ones, both counts checked against the model); planted fault ``e1`` of the ECO sign-off
+     - ``+test=framing`` (short and overlong chunks among good ones, both counts read after five discarded chunks and checked against the model); planted fault ``e1`` of the ECO sign-off
    * - E2
      - An apply executes at ``c1`` while the old query's last chunk waits for credits. At ``c2`` a read of 0x04 returns ``0x2345`` and captures ``0x0001``, at ``c3`` the copy clears the count and the holding register, and at ``c4`` a read of 0x05 returns 0. The controller assembles ``0x0000_2345``, a value that the count never held.
      - high
@@ -118,4 +118,4 @@ Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1,
      - The nearest clock leaf can be a gated one. A count flop joined to a leaf of the active set's clock, which is enabled only at a copy or a reset, never advances, and equivalence fails only once the ECO is built.
      - medium
      - New flops join the nearest ungated ``core_clk`` leaf.
-     - equivalence of the ECO netlist with the patched RTL; the sign-off's gate-level bench (``gatesim``) of the ECO netlist; the ECO script's check that no clock gate lies between a new flop's leaf and the root
+     - equivalence of the ECO netlist with the patched RTL; the sign-off's gate-level bench (``gatesim``) of the ECO netlist; the ECO script takes only leaves whose path up to ``core_clk`` holds buffers alone
