@@ -515,7 +515,7 @@ integration-docs:
 # The generator must refuse a sign-off report of another layout, and one
 # without its IR check
 run_integration_figures = python3 scripts/integration_figures.py --run $(or $(RUN),unnamed) --commit planted \
-	--layout $(RUN_LAYOUT) --signoff $(DOCS_SCRATCH)/$(1) --bus-report /dev/null --port-clocks /dev/null \
+	--layout $(RUN_LAYOUT) --final $(RUN_FINAL) --signoff $(DOCS_SCRATCH)/$(1) --bus-report /dev/null --port-clocks /dev/null \
 	--band-log /dev/null --ring-report /dev/null --out $(DOCS_SCRATCH)/$(1)/generated > $(DOCS_SCRATCH)/$(1).log 2>&1
 
 integration-docs-bad:

@@ -153,10 +153,15 @@ def read_report(folder):
     return report
 
 
-def layout_of_report(report):
+# Digest of the routed DEF that the sign-off judged. An ECO's report also
+# names the DEF of its frozen start, so the layout's own path decides.
+def layout_of_report(report, def_path):
     judged = [(name, digest) for name, digest in report["inputs"].items() if name.endswith(".def")]
+    for name, digest in judged:
+        if os.path.normpath(name) == os.path.normpath(def_path):
+            return digest
     if len(judged) != 1:
-        fail(f"the sign-off report names {len(judged)} DEF files among its inputs, not one")
+        fail(f"the sign-off report names {len(judged)} DEF files among its inputs, and none is {def_path}")
     return judged[0][1]
 
 
@@ -1050,8 +1055,8 @@ def main():
 
         # check that the sign-off judged this very layout
         report = read_report(args.signoff)
-        judged_digest = layout_of_report(report)
         def_path = os.path.join(args.layout, f"{args.final}.def")
+        judged_digest = layout_of_report(report, def_path)
         if not os.path.isfile(def_path):
             fail(f"no routed layout at {def_path}")
         say(f"comparing {def_path} with the DEF that the sign-off judged")
