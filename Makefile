@@ -148,7 +148,9 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.
 # and their layout stay as they are.
 RELEASE := build/$(DESIGN)
 ECO := build/eco1
-ECO_STAMPS := $(ECO)/stamps
+# The ECO's stamps have a folder of their own, because the checks call make
+# with BUILD set to the ECO's folder, whose stamps the block's stages name
+ECO_STAMPS := $(ECO)/eco_stamps
 ECO_SOURCES := $(ECO)/src
 ECO_PATCH := eco/row_counts.patch
 ECO_MODULE := qep_row_counts
