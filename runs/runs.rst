@@ -25,4 +25,9 @@ hold-F                 a0505b4    global route  +16    0      +10.0  0        --
 hold-G                 e23ed45    routing       +26    0      +10.1  0        0     10,107   Hold buffers by cause
 signoff-4              e5b4b0f    sign-off      +35    0      +8.2   0        0     10,110   Fourth whole sign-off
 release-1.0            ffca188    sign-off      +35    0      +8.2   0        0     10,110   Release 1.0
+eco1-1                 dd26f17    sign-off      +35    0      -5.6   0        0     10,189   ECO 1: row counts
+eco1-2                 1e23c96    sign-off      +35    0      +8.0   --       --    10,189   ECO 1: row counts
+eco1-3                 45505b3    sign-off      +34    0      +7.8   --       --    10,190   ECO 1: row counts
+eco1-4                 45505b3    sign-off      +34    0      +7.8   0        0     10,190   ECO 1: row counts
+release-1.1            f8a9bbd    sign-off      +34    0      +7.8   0        0     10,190   Release 1.1
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
