@@ -38,9 +38,9 @@ The tables of this plan and of the integration notes come from one command, whic
 
 .. code-block:: shell
 
-   make integration-docs RUN=signoff-4
+   make integration-docs RUN=release-1.1 RUN_LAYOUT=build/eco1 RUN_FINAL=8_final RUN_SIGNOFF=build/signoff/qep-eco1
 
-It reads the layout in ``build/qep`` and the sign-off folder ``build/signoff/qep`` unless you name others with ``RUN_LAYOUT`` and ``RUN_SIGNOFF``, and takes the run's commit from the run table unless you give ``RUN_COMMIT``. The integration notes (section Writing this guide from another run) describe its steps, and ``make integration-docs-bad`` shows the generator refusing a sign-off report of another layout.
+It reads the release 1.0 layout in ``build/qep`` and the sign-off folder ``build/signoff/qep`` unless you name others with ``RUN_LAYOUT``, ``RUN_FINAL`` and ``RUN_SIGNOFF``, and takes the run's commit from the run table unless you give ``RUN_COMMIT``. The integration notes (section Writing this guide from another run) describe its steps, and ``make integration-docs-bad`` shows the generator refusing a sign-off report of another layout.
 
 The bus slacks come from the bus check, ``make bus-plan``, which runs ``scripts/bus_slack.tcl`` in the layout tool. On its own it takes the database of the latest stage in ``build/qep`` (``6_final.odb``, else ``5_route.odb``, ``4_cts.odb`` or ``3_place.odb``), and you can name another with ``BUS_DATABASE``. It reads the flow's extraction beside the database when there is one, extracts a routed database that has none, and estimates the parasitics of a placed one. Clocks are propagated only where the database holds a clock tree. The hops are listed in ``scripts/buses.tcl``, each as two ends that are either instance names matched by a regular expression or ports, so you must update that list when a register of a bus is renamed. Paths into the scan inputs of a register are left out. The generator holds the width, the ends in words and the stations of each bus in the list, and it stops when a bus of the list is missing there or a station matches no register of the layout, so update both together. It refuses a bus report timed on placement estimates.
 

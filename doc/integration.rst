@@ -125,9 +125,9 @@ The tables above and those of the bus plan come from one command. Name the run a
 
 .. code-block:: shell
 
-   make integration-docs RUN=signoff-4
+   make integration-docs RUN=release-1.1 RUN_LAYOUT=build/eco1 RUN_FINAL=8_final RUN_SIGNOFF=build/signoff/qep-eco1
 
-By default it reads the layout in ``build/qep`` and the sign-off folder ``build/signoff/qep``. For a run kept elsewhere, give ``RUN_LAYOUT`` (the folder with ``6_final.odb``, ``6_final.def`` and ``6_final.spef``) and ``RUN_SIGNOFF`` (the sign-off's output folder for that layout). The commit is taken from the run table, so add the run there first, or give it with ``RUN_COMMIT``. The target rebuilds nothing. It runs these steps and keeps their reports in ``build/docs/RUN``:
+By default it reads the release 1.0 layout in ``build/qep`` and the sign-off folder ``build/signoff/qep``. The tables of release 1.1 come from the ECO layout, as the command above gives. For a run kept elsewhere, give ``RUN_LAYOUT`` (the folder with the final ``.odb``, ``.def`` and ``.spef``), ``RUN_FINAL`` (their name, ``6_final`` unless given) and ``RUN_SIGNOFF`` (the sign-off's output folder for that layout). The commit is taken from the run table, so add the run there first, or give it with ``RUN_COMMIT``. The target rebuilds nothing. It runs these steps and keeps their reports in ``build/docs/RUN``:
 
 1. The bus check (``make bus-plan``) times the run's database, once with the bus list and once with the ring ports (``scripts/ring_ports.tcl``) as its list.
 2. The port-register clock check (``make check-port-clocks``) reads the clock latencies of the same database.
