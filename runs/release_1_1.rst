@@ -12,7 +12,13 @@ Run release-1.1 is ``make signoff VIEWS_RUN=release-1.1 SIGNOFF_ARGS=--release``
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS qep-eco1: 32 passed; not applicable: antenna, levels
 
-The command itself ended with exit code 2, because the ECO's own checks stopped before their last step. The equivalence check calls make with the build folder set to the ECO's, where the block's stage rules named the same stamp files as the ECO's stages (``build/eco1/stamps``). Make joined their prerequisites and began to build the whole flow in ``build/eco1``, which stopped in the clock tree stage, so equivalence did not run. Nothing that the sign-offs had judged was touched: the ECO's DEF kept its SHA-256. Commit ``03229fd`` gives the ECO's stamps a folder of their own. In the same clone, after a fast-forward to that commit, ``make eco1-own-checks`` ran every ECO own check again on the same layout, rebuilt nothing, and passed. A repeat of the whole command on commit ``03229fd`` (run release-1.1-b) was started in a fresh clone and had not ended when this record was written.
+The command itself ended with exit code 2, because the ECO's own checks stopped before their last step. The equivalence check calls make with the build folder set to the ECO's, where the block's stage rules named the same stamp files as the ECO's stages (``build/eco1/stamps``). Make joined their prerequisites and began to build the whole flow in ``build/eco1``, which stopped in the clock tree stage, so equivalence did not run. Nothing that the sign-offs had judged was touched: the ECO's DEF kept its SHA-256. Commit ``03229fd`` gives the ECO's stamps a folder of their own. In the same clone, after a fast-forward to that commit, ``make eco1-own-checks`` ran every ECO own check again on the same layout, rebuilt nothing, and passed. The whole command was then repeated on commit ``03229fd`` in a fresh clone beside the lock (run release-1.1-b), and it ended with exit code 0::
+
+    SIGNOFF PASS qep: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS qep-eco1: 32 passed; not applicable: antenna, levels
+    signoff: release 1.0 0, own checks 0; ECO 1 build 0, sign-off 0, own checks 0
+
+Both of its DEFs are byte-equal to those of run release-1.1, and every figure of both sign-offs is the same, so the tables below hold for both runs.
 
 Nothing was open in either: there is no ``signoff/pending`` and no ``tb/pending``. ``lock`` passed in both. In the ECO's sign-off ``rebuilt`` found the committed LEF abstract and the SS and FF models equal to those just built from the ECO layout, ``faults`` saw each of the planted findings E1, E2 and E4 fail its bench run, and ``record`` found every figure within 2% of run eco1-4. The release 1.0 sign-off's ``record`` found its figures within 2% of run signoff-4, and its DEF came out byte-equal to that of release-1.0, so the shift pass of the timing ECO stage changed nothing there. Its log::
 

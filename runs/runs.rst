@@ -30,4 +30,5 @@ eco1-2                 1e23c96    sign-off      +35    0      +8.0   --       --
 eco1-3                 45505b3    sign-off      +34    0      +7.8   --       --    10,190   ECO 1: row counts
 eco1-4                 45505b3    sign-off      +34    0      +7.8   0        0     10,190   ECO 1: row counts
 release-1.1            f8a9bbd    sign-off      +34    0      +7.8   0        0     10,190   Release 1.1
+release-1.1-b          03229fd    sign-off      +34    0      +7.8   0        0     10,190   Release 1.1
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
