@@ -45,35 +45,38 @@ set fifo ${node}u_fifo.
 # Bound the Gray write pointer to one core_clk period, so that its bits reach the read side
 # within one sample of each other and the synchronizer takes the old or the new count. Hold
 # between the two clocks means nothing.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells ${fifo}write_gray*] -to [get_cells ${fifo}u_write_pointer_sync.first*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells ${fifo}write_gray*] -to [get_cells ${fifo}u_write_pointer_sync.first*]
 set_false_path -hold -from [get_cells ${fifo}write_gray*] -to [get_cells ${fifo}u_write_pointer_sync.first*]
 
 # A FIFO word is written at the ring_clk edge that advances the write pointer, and the core
-# reads it two core_clk edges after the pointer's first stage at the earliest. Bound the word
-# to one core_clk period, which leaves a whole period of margin. No hold check applies.
+# reads it two core_clk edges after the pointer's first stage at the earliest, so the word has
+# two core_clk periods. Bound it to 1000 ps in every grade: one period of the 1.0 GHz releases,
+# with a whole period of margin, and 663 ps inside the two periods of the 831.5 ps grade. No
+# hold check applies.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells ${fifo}entry*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells ${fifo}entry*] -to [get_clocks core_clk]
 
 # Bound the acknowledgement toggle to one core_clk period, like the pointers, so that the
 # response handshake has a known delay. No hold check applies.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells ${node}answer_toggle*] -to [get_cells ${node}u_answer_toggle_sync.first*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells ${node}answer_toggle*] -to [get_cells ${node}u_answer_toggle_sync.first*]
 set_false_path -hold -from [get_cells ${node}answer_toggle*] -to [get_cells ${node}u_answer_toggle_sync.first*]
 
 # core to ring
 
 # Bound the Gray read pointer to one core_clk period. It can advance at every core_clk edge,
 # and two steps in flight at once would break its one-bit change. No hold check applies.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells ${fifo}read_gray*] -to [get_cells ${fifo}u_read_pointer_sync.first*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells ${fifo}read_gray*] -to [get_cells ${fifo}u_read_pointer_sync.first*]
 set_false_path -hold -from [get_cells ${fifo}read_gray*] -to [get_cells ${fifo}u_read_pointer_sync.first*]
 
 # Bound the response toggle to one core_clk period, so that the handshake has a known delay.
 # No hold check applies.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells ${node}response_toggle*] -to [get_cells ${node}u_response_toggle_sync.first*]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells ${node}response_toggle*] -to [get_cells ${node}u_response_toggle_sync.first*]
 set_false_path -hold -from [get_cells ${node}response_toggle*] -to [get_cells ${node}u_response_toggle_sync.first*]
 
 # The held response is written at the core_clk edge of its toggle and taken by the ring side
 # two ring_clk edges after the toggle's first stage, and not changed before the acknowledgement
-# returns. Bound it to one core_clk period, far inside that window. No hold check applies.
+# returns. Bound it to 1000 ps in every grade, far inside the two ring_clk periods of that
+# window (at least 6664 ps). No hold check applies.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells ${node}response_held_data*] -to [get_cells ${node}answer_data*]
 set_false_path -hold -from [get_cells ${node}response_held_data*] -to [get_cells ${node}answer_data*]
 

@@ -1,12 +1,14 @@
 # Mangaia-QEP functional mode
 
+source [file join [file dirname [info script]] periods.sdc]
+
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # ring_clk
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty 120 [get_clocks ring_clk]
 
 # The flow reads this file again once the clock tree is built, with clock_tree_built set.
@@ -29,7 +31,7 @@ set resets [get_ports {core_rst_n ring_rst_n}]
 # The reset pins are asynchronous and feed the first stages of the reset synchronizers in both
 # domains. Bound them to one core_clk period, so that the two synchronizers of one pin see a
 # change in the same cycle or the next. Hold means nothing for an asynchronous pin.
-set_max_delay -ignore_clock_latency 1000 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # scan chains

@@ -1,5 +1,7 @@
 # Mangaia-QEP scan shift mode
 
+source [file join [file dirname [info script]] periods.sdc]
+
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
