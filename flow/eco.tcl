@@ -67,6 +67,15 @@ proc time_extracted {spef} {
 # margin that the routing stages aim for, because hold inside the block
 # times a few ps worse once the chip times it flat with its neighbours.
 set hold_margin 10.0
+
+# A speed grade can ask for setup slack in hand as well, for the
+# difference between this extraction and the sign-off's. The releases ask
+# for none.
+set setup_margin 0.0
+if {[info exists ::env(QEP_ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(QEP_ECO_SETUP_MARGIN)
+  lappend setup_options -setup_margin $setup_margin
+}
 proc violations {} {
   set counts {}
   foreach corner {slow fast} {
@@ -81,7 +90,7 @@ proc violations {} {
 
 proc missed {counts} {
   foreach corner {slow fast} {
-    if {[dict get $counts $corner setup] < 0.0 || [dict get $counts $corner hold] < $::hold_margin} {
+    if {[dict get $counts $corner setup] < $::setup_margin || [dict get $counts $corner hold] < $::hold_margin} {
       return 1
     }
   }

@@ -7,7 +7,9 @@
 set block [ord::get_db_block]
 
 # Flops in the order that a chain reaches them from its scan input,
-# through any buffer that repair put on the way
+# through any buffer, or pair of inverters, that repair put on the way.
+# Repair keeps each net's function, so a scan input is only ever reached
+# through an even number of inverters.
 proc chain_flops {net} {
   set flops {}
   set visited {}
@@ -23,8 +25,8 @@ proc chain_flops {net} {
           set next $inst
           break
         }
-        if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"
-            && ![string match scan_out_buffer_* [$inst getName]]} {
+        if {([string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]])
+            && $pin eq "A" && ![string match scan_out_buffer_* [$inst getName]]} {
           lappend pending [[$inst findITerm Y] getNet]
         }
       }
@@ -38,7 +40,8 @@ proc chain_flops {net} {
   }
 }
 
-# Take a pin off its net, and remove the buffers that then drive nothing
+# Take a pin off its net, and remove the buffers and inverters that then
+# drive nothing
 proc detach {iterm} {
   set net [$iterm getNet]
   $iterm disconnect
@@ -52,7 +55,8 @@ proc detach {iterm} {
         incr loads
       }
     }
-    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+    if {$loads || $driver eq "" || !([string match BUF* [[$driver getMaster] getName]]
+                                     || [string match INV* [[$driver getMaster] getName]])
         || [string match scan_out_buffer_* [$driver getName]]} {
       return
     }
@@ -101,6 +105,29 @@ proc can_end {inst} {
   expr {$net eq "NULL" || ![llength [$net getBTerms]]}
 }
 
+# Setup repair at a short period can remove a chain's output buffer, and
+# the chain's last flop then drives the port. Put a buffer back between the
+# port and its net, beside the port, for the new order to end on.
+proc restore_out_buffer {scan_out index} {
+  set block [ord::get_db_block]
+  set port_net [$scan_out getNet]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
+  set net [odb::dbNet_create $block scan_out_buffered_$index]
+  $scan_out disconnect
+  $scan_out connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan restitch: chain $index had lost its output buffer to repair, and has a new one"
+  return $buffer
+}
+
 # Clock of each chain, from the list of the first stitch
 set chain_clocks {}
 set first_list [open $build/scan_chains.txt]
@@ -119,7 +146,7 @@ for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL
   set flops [chain_flops [$scan_in getNet]]
   set out_buffer [$block findInst scan_out_buffer_$index]
   if {$out_buffer eq "NULL"} {
-    error "scan restitch: chain $index has no scan_out_buffer_$index"
+    set out_buffer [restore_out_buffer $scan_out $index]
   }
   if {![dict exists $chain_clocks $index]} {
     error "scan restitch: chain $index is not in $build/scan_chains.txt"
