@@ -28,7 +28,7 @@ SETUP := flow/setup.tcl flow/checks.tcl
 # unless told otherwise
 EQUIVALENCE_NETLIST ?= $(BUILD)/3_1_gpl.v
 EQUIVALENCE_NAME := $(basename $(notdir $(EQUIVALENCE_NETLIST)))
-EQUIVALENCE_DIR := $(BUILD_ROOT)/$(DESIGN)/equivalence_$(EQUIVALENCE_NAME)
+EQUIVALENCE_DIR := $(BUILD_ROOT)/$(patsubst build/%,%,$(BUILD))/equivalence_$(EQUIVALENCE_NAME)
 
 export BUILD_DIR := $(BUILD)
 export THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FUNC RTL_FILES
@@ -38,7 +38,8 @@ include tools/tests.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean \
-	eco1 eco1-sources eco1-synth eco1-views eco1-views-copy eco1-own-checks
+	eco1 eco1-sources eco1-synth eco1-views eco1-views-copy eco1-own-checks \
+	g1g2 g1g2-sources g1g2-gpl g1g2-place g1g2-groute g1g2-equivalence-gpl g1g2-views g1g2-views-copy g1g2-own-checks
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -55,6 +56,18 @@ equivalence: $(STAMPS)/equivalence_$(EQUIVALENCE_NAME).pass
 picture: $(BUILD)/3_place.png
 final-picture: $(BUILD)/6_final.png
 
+# Settings that the stages take from the environment, empty for the
+# releases and set by a speed grade, kept in a file whose content the
+# stamps below include
+FLOW_SETTING_NAMES := QEP_CORE_PERIOD_PS QEP_RING_PERIOD_PS QEP_ECO_SETUP_MARGIN
+FLOW_SETTINGS := $(BUILD)/flow_settings.txt
+
+.PHONY: flow-settings
+$(FLOW_SETTINGS): flow-settings
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(FLOW_SETTING_NAMES),$(name)=$($(name))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings: $$(tr '\n' ' ' < $@)"; fi
+
 # Each stage depends on a stamp of its inputs' content. The stamp is
 # rewritten only when that content changes, so a stage reruns after an
 # edit and not after a touch or an equal rebuild upstream.
@@ -65,7 +78,7 @@ define stamp
 endef
 
 # synthesis
-$(STAMPS)/synth.md5: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) design.json
+$(STAMPS)/synth.md5: $(FLOW_SETTINGS) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) design.json
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
@@ -74,7 +87,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	@cat $(BUILD)/1_logic_cells.txt
 
 # floorplan: scan swap, outline, macros, taps, M7 bands, pins, power grid
-$(STAMPS)/floorplan.md5: $(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl \
+$(STAMPS)/floorplan.md5: $(FLOW_SETTINGS) $(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl \
 		flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC_FILES)
 	$(stamp)
 
@@ -82,7 +95,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	@$(call run_layout,floorplan)
 
 # global placement and scan stitching, where CI stops
-$(STAMPS)/gpl.md5: $(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES)
+$(STAMPS)/gpl.md5: $(FLOW_SETTINGS) $(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl.md5
@@ -92,7 +105,7 @@ $(BUILD)/3_1_gpl.def $(BUILD)/3_1_gpl.v $(BUILD)/scan_chains.txt: $(BUILD)/3_1_g
 	@test -f $@
 
 # repair and detailed placement
-$(STAMPS)/place.md5: $(BUILD)/3_1_gpl.odb $(SETUP) flow/place.tcl $(SDC_FILES)
+$(STAMPS)/place.md5: $(FLOW_SETTINGS) $(BUILD)/3_1_gpl.odb $(SETUP) flow/place.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.md5
@@ -102,7 +115,7 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 	@test -f $@
 
 # clock trees, macro clocks hung early, setup and hold repair
-$(STAMPS)/cts.md5: $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/scan_restitch.tcl $(SDC_FILES)
+$(STAMPS)/cts.md5: $(FLOW_SETTINGS) $(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/scan_restitch.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.md5
@@ -112,13 +125,13 @@ $(BUILD)/4_cts_scan_chains.txt: $(BUILD)/4_cts.odb
 	@test -f $@
 
 # global route with repair, then detailed route
-$(STAMPS)/groute.md5: $(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES)
+$(STAMPS)/groute.md5: $(FLOW_SETTINGS) $(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/groute.md5
 	@ROUTE_STEP=global $(call run_layout,route,global_route)
 
-$(STAMPS)/route.md5: $(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl $(SDC_FILES)
+$(STAMPS)/route.md5: $(FLOW_SETTINGS) $(BUILD)/5_1_grt.odb $(SETUP) flow/route.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.md5
@@ -126,7 +139,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.md5
 
 # repair of what the extracted routes still miss, routed incrementally, in
 # the functional mode and then in the shift mode
-$(STAMPS)/eco.md5: $(BUILD)/5_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
+$(STAMPS)/eco.md5: $(FLOW_SETTINGS) $(BUILD)/5_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.md5
@@ -134,7 +147,7 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.md5
 	@ECO_MODE=shift $(call run_layout,eco,eco_shift)
 
 # fill, final checks, final views and timing on extracted parasitics
-$(STAMPS)/final.md5: $(BUILD)/5_2_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
+$(STAMPS)/final.md5: $(FLOW_SETTINGS) $(BUILD)/5_2_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.md5
@@ -238,7 +251,7 @@ $(ECO)/8_final.gds: $(ECO_STAMPS)/gds.md5
 		--out $@ 2>&1 | tee $(ECO)/gds.log
 
 # hand-off views of the ECO layout
-ECO_VIEWS = VIEWS_DATABASE=$(ECO)/8_final.odb VIEWS_DEF=$(ECO)/8_final.def VIEWS_NETLIST=$(ECO)/8_final.v \
+ECO_VIEWS = VIEWS_RUN=$(VIEWS_RUN_ECO1) VIEWS_DATABASE=$(ECO)/8_final.odb VIEWS_DEF=$(ECO)/8_final.def VIEWS_NETLIST=$(ECO)/8_final.v \
 	VIEWS_SPEF=$(ECO)/8_final.spef VIEWS_GDS=$(ECO)/8_final.gds VIEWS_DIR=$(ECO)/views
 
 eco1-views: $(ECO)/8_final.gds
@@ -259,6 +272,91 @@ eco1-own-checks: $(ECO)/8_final.def $(ECO)/8_final.v eco1-synth
 	$(MAKE) --no-print-directory xcheck-gates XCHECK_NETLIST=$(ECO)/8_final.v CHECKS=$(ECO)/checks
 	$(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(eco_rtl_files)" EQUIVALENCE_NETLIST=$(ECO)/8_final.v \
 		EQUIVALENCE_DIR=$(BUILD_ROOT)/eco1/equivalence_8_final equivalence
+
+# Speed grade 1.2 GHz: the release 1.1 sources, rtl/ with the row counts
+# patch, laid out afresh by the flow of release 1.0 in a folder of its own,
+# at a core_clk period of 831.5 ps and a ring_clk period of 3332 ps. The
+# period is the longest up to 833 ps at which the testbench's ring edges
+# never meet its core edges on the 1 ps grid while it runs each clock no
+# faster than stated (scripts/bench_edges.py). Every setting that only the
+# grade takes is switched on here, so that the releases build as before.
+G1G2 := build/qep_1g2
+G1G2_STAMPS := $(G1G2)/grade_stamps
+G1G2_SOURCES := $(G1G2)/src
+G1G2_CORE_PS := 831.5
+G1G2_RING_PS := 3332
+g1g2_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1G2)/design.json"))["files"]))')
+
+# the grade's settings for every stage, views and check
+# Repair on the routed layout keeps 15 ps of setup slack in hand, for the
+# difference between the flow's extraction and the sign-off's
+G1G2_SWITCHES ?= QEP_ECO_SETUP_MARGIN=15
+G1G2_SETTINGS = BUILD=$(G1G2) RTL_FILES="$(g1g2_rtl_files)" QEP_CORE_PERIOD_PS=$(G1G2_CORE_PS) \
+	QEP_RING_PERIOD_PS=$(G1G2_RING_PS) $(G1G2_SWITCHES)
+
+g1g2-sources: $(G1G2)/design.json
+
+# patched copy of the sources, and the design file at the grade's clocks
+$(G1G2_STAMPS)/sources.md5: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json scripts/eco_design.py \
+		scripts/bench_edges.py
+	$(stamp)
+
+$(G1G2)/design.json: $(G1G2_STAMPS)/sources.md5
+	@python3 scripts/bench_edges.py --core-ps $(G1G2_CORE_PS) --ring-ps $(G1G2_RING_PS)
+	@rm -rf $(G1G2_SOURCES) && mkdir -p $(G1G2_SOURCES)
+	@cp -r rtl tb design.json $(G1G2_SOURCES)/
+	@patch -s -p1 -d $(G1G2_SOURCES) < $(ECO_PATCH)
+	@echo "grade 1g2: $(ECO_PATCH) applied to a copy in $(G1G2_SOURCES)"
+	@python3 scripts/eco_design.py --sources $(G1G2_SOURCES) --out $@ \
+		--clock core_clk=$(G1G2_CORE_PS) --clock ring_clk=$(G1G2_RING_PS)
+	@$(g1g2_faults)
+
+# The planted faults of release 1.0 and of ECO 1, pointed at the grade's
+# copy of the sources, each tried on it before the sign-off plants it
+G1G2_FAULTS := $(G1G2)/faults
+define g1g2_faults
+rm -rf $(G1G2_FAULTS) && mkdir -p $(G1G2_FAULTS)
+for fault in signoff/faults/*.patch; do \
+	sed -E 's#^(---|\+\+\+) ([ab])/(build/eco1/src/)?rtl/#\1 \2/$(G1G2_SOURCES)/rtl/#' $$fault \
+		> $(G1G2_FAULTS)/$$(basename $$fault); \
+	if ! grep -q '^+++ b/$(G1G2_SOURCES)/rtl/' $(G1G2_FAULTS)/$$(basename $$fault) \
+		|| grep -E '^(---|\+\+\+) ' $(G1G2_FAULTS)/$$(basename $$fault) | grep -vq '$(G1G2_SOURCES)/rtl/'; then \
+		echo "grade 1g2: FAIL $$fault names a file outside the sources"; exit 1; fi; \
+	patch -s -p4 --dry-run -d $(G1G2_SOURCES) < $(G1G2_FAULTS)/$$(basename $$fault) \
+		|| { echo "grade 1g2: FAIL $$fault does not apply to the grade's sources"; exit 1; }; \
+done
+echo "grade 1g2: $$(ls $(G1G2_FAULTS) | wc -l) planted faults apply to the grade's sources"
+endef
+
+# the grade to GDS, and its stages for CI and for closure
+g1g2: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) gds
+
+g1g2-gpl g1g2-place g1g2-groute: g1g2-%: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) $*
+
+# equivalence of the grade's stitched netlist of global placement
+g1g2-equivalence-gpl: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) equivalence
+
+# hand-off views of the grade, named after their own run
+VIEWS_RUN_1G2 ?= unrecorded
+G1G2_VIEWS = VIEWS_DIR=$(G1G2)/views VIEWS_RUN=$(VIEWS_RUN_1G2) VIEWS_COMMITTED=views/1g2
+
+g1g2-views: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) $(G1G2_VIEWS) views
+
+g1g2-views-copy: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) $(G1G2_VIEWS) views-copy
+
+# The own checks on the grade's layout: floorplan, bands and layers, scan
+# shift through every chain, four states on the RTL and the netlist, the
+# SLVT share, port-register clocks, bus slack, hold buffers, the views'
+# bad cases and equivalence of the final netlist
+g1g2-own-checks: $(G1G2)/design.json
+	python3 scripts/check_floorplan.py --def $(G1G2)/6_final.def --floorplan-def $(G1G2)/2_floorplan.def \
+		--chains $(G1G2)/4_cts_scan_chains.txt
+	$(MAKE) --no-print-directory $(G1G2_SETTINGS) $(G1G2_VIEWS) own-checks
 
 # GDS from the routed DEF with the cells' own layouts. The SRAM abstracts
 # have no layout, so they stay empty cells.
@@ -288,8 +386,12 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 is built and signed off first, then ECO 1 on its routed
-# layout. Every sign-off and every set of own checks runs, and the first
-# failure decides the exit code.
+# layout, whose layouts are then held to the hashes of their releases, and
+# last the 1.2 GHz grade. Every sign-off and every set of own checks runs,
+# and the first failure decides the exit code. Each level's views name
+# their own run.
+VIEWS_RUN_ECO1 ?= release-1.1
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
@@ -298,8 +400,34 @@ signoff:
 	$(MAKE) eco1 eco1-views; eco_build=$$?; \
 	signoff run signoff/qep_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); eco=$$?; \
 	$(MAKE) eco1-own-checks; eco_checks=$$?; \
-	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco, own checks $$eco_checks"; \
-	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks; do [ $$code -eq 0 ] || exit $$code; done
+	$(MAKE) check-released-layouts check-released-layouts-bad; layouts=$$?; \
+	$(MAKE) g1g2 g1g2-views; grade_build=$$?; \
+	signoff run signoff/qep_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
+	$(MAKE) g1g2-own-checks; grade_checks=$$?; \
+	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco," \
+		"own checks $$eco_checks; released layouts $$layouts; grade 1g2 build $$grade_build, sign-off $$grade," \
+		"own checks $$grade_checks"; \
+	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks $$layouts $$grade_build $$grade \
+		$$grade_checks; do [ $$code -eq 0 ] || exit $$code; done
+
+# The DEFs of release 1.0 and of ECO 1 against those of their releases
+RELEASED_LAYOUTS ?= runs/released_layouts.md5
+
+.PHONY: check-released-layouts check-released-layouts-bad
+check-released-layouts:
+	@md5sum --check --strict $(RELEASED_LAYOUTS)
+	@echo "released layouts: release 1.0 and ECO 1 are byte-equal to their releases"
+
+# the same against a list in which the ECO's hash is off by one digit
+check-released-layouts-bad:
+	@mkdir -p $(BUILD)/checks
+	@awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED_LAYOUTS) \
+		> $(BUILD)/checks/released_layouts_bad.md5
+	@if md5sum --check --strict $(BUILD)/checks/released_layouts_bad.md5 > $(BUILD)/checks/released_layouts_bad.log 2>&1; \
+		then echo "released layouts: a list with a wrong hash passed"; exit 1; fi
+	@grep -qx 'build/eco1/8_final.def: FAILED' $(BUILD)/checks/released_layouts_bad.log
+	@grep -qx 'build/qep/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
+	@echo "released layouts: the list with a wrong hash fails as it must"
 
 # The project's own checks beside the sign-off command, on the final layout
 own-checks: $(BUILD)/6_final.def
@@ -339,7 +467,7 @@ ci:
 	bash scripts/run_ci.sh
 
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(G1G2)
 
 # hand-off views
 
@@ -531,3 +659,16 @@ integration-docs-bad:
 		echo "integration docs: a report without its IR check passed"; exit 1; fi
 	@grep -q 'FAIL the sign-off report has no ir check' $(DOCS_SCRATCH)/no_ir.log
 	@echo "integration docs: both bad reports fail as they must"
+
+# The testbench's clock edges at the grade's periods, and at 833 ps, where a
+# ring edge meets a core edge at 184.731 ns
+.PHONY: bench-edges bench-edges-bad
+bench-edges:
+	@python3 scripts/bench_edges.py --core-ps $(G1G2_CORE_PS) --ring-ps $(G1G2_RING_PS)
+
+bench-edges-bad:
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/bench_edges.py --core-ps 833 --ring-ps 3338 > $(BUILD)/checks/bench_edges_bad.log; then \
+		echo "bench edges: the periods 833 and 3338 ps passed"; exit 1; fi
+	@grep -q 'FAIL a ring edge meets a core edge at 184.731 ns' $(BUILD)/checks/bench_edges_bad.log
+	@echo "bench edges: the periods 833 and 3338 ps fail as they must"

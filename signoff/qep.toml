@@ -1,5 +1,5 @@
 # Mangaia-QEP sign-off configuration for the block qep, release 1.0
-include = ["signoff/qep.limits.toml", "signoff/qep_block.toml"]
+include = ["signoff/qep.limits.toml", "signoff/qep_block.toml", "signoff/qep_modes.toml"]
 design = "design.json"
 
 [files]

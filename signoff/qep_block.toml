@@ -1,4 +1,6 @@
-# Mangaia-QEP sign-off settings of the block, shared by release 1.0 and its ECO
+# Mangaia-QEP sign-off settings of the block, shared by release 1.0, its ECO
+# and the speed grade. Each configuration states its own timing modes, since
+# the grade gives the constraints its periods.
 
 # SRAM macros with the project's own models
 [[macro]]
@@ -8,15 +10,6 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
-
-# timing modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # drivers and loads on every port
 [[timing.port]]

@@ -1,5 +1,5 @@
 # Mangaia-QEP sign-off configuration for ECO 1 (row counts) on release 1.0
-include = ["signoff/qep.limits.toml", "signoff/qep_block.toml"]
+include = ["signoff/qep.limits.toml", "signoff/qep_block.toml", "signoff/qep_modes.toml"]
 name = "qep-eco1"
 design = "build/eco1/design.json"
 
