@@ -5,6 +5,8 @@ The plan was read against the statement of work by reviewers who had no part in 
 
 Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1, which adds the two row counts to the signed-off database of release 1.0 (Mangaia-QEP interface, section Row counts). One minor point needs no row: writes to 0x04 to 0x07 are refused while an apply is pending, as every write is.
 
+Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Each is covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -119,3 +121,28 @@ Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1,
      - medium
      - New flops join the nearest ungated ``core_clk`` leaf.
      - equivalence of the ECO netlist with the patched RTL; the sign-off's gate-level bench (``gatesim``) of the ECO netlist; the ECO script takes only leaves whose path up to ``core_clk`` holds buffers alone
+   * - G1
+     - The locked testbench runs ``ring_clk`` at 4.008 core periods, 3.339 ns at an 833 ps period, while the plan would have stated and timed it at 4.0 ns. No run then applies the stated ring period within 1%, and the power check refuses a clock faster than its constraint, so the bench, power and IR checks fail. At 833 ps a ring edge also lands on a core edge of the bench's 1 ps grid (at 184.731 ns), which the bench was written to avoid.
+     - high
+     - ``ring_clk`` is stated and timed at 3,332 ps, the period at which the bench runs it and tighter than the chip's 4.0 ns. The core period is 831.5 ps, the longest up to 833 ps at which the bench runs no clock faster than stated and no ring edge meets a core edge.
+     - run ``release-1.2`` (bench, power, ir and slack on ``ring_clk`` in ``qep-1g2``); ``make bench-edges``, and ``make bench-edges-bad`` failing at 833 ps
+   * - G2
+     - Release 1.1 drops 12.3 mV in the block at about 224 mA, which leaves the chip 8.7 mV of the 21 mV limit. At 1.2 GHz the block draws about 268 mA and drops about 14.8 mV, within its own 3%, but a chip grid built for release 1.1 then drops 10.5 mV, 25.3 mV in all.
+     - high
+     - The grade is a drop-in for ports, pins, outline, function and latency, not for the supply. The integration notes give its current and the chip's share of the limit at that current beside release 1.1's (Integration notes, section IR drop).
+     - run ``release-1.2`` (ir in ``qep-1g2`` and the integration tables regenerated from it)
+   * - G3
+     - A closure change in the shared flow, such as a clock branch for the active set or an adder or repeater setting, is also an input of release 1.0's stages. Release 1.0 and the ECO 1 layout built on it then change, and ECO 1's ``[[rebuilt]]`` check fails against its committed views. A single views run name for every level also rewrites the run line of ECO 1's committed LEF when the grade's views are built.
+     - high
+     - Every step or setting that only the grade uses is switched by a grade setting whose default is the release behaviour, and each level's views name their own run. ``make signoff`` checks the release 1.0 and ECO 1 layouts against their recorded hashes.
+     - run ``release-1.2`` (byte-equal release 1.0 and ECO 1 layouts, ECO 1's rebuilt check passing)
+   * - G4
+     - The Gray pointers, toggles, held response and reset pins were bounded at a fixed 1,000 ps, one period only at 1.0 GHz. At 833 ps a read pointer that steps from 0011 to 0010 at ``t`` and to 0110 at ``t`` + 833 ps, with bit 0 arriving after 950 ps and bit 2 after 50 ps, shows 0111 to a ring edge at ``t`` + 900 ps, and the ring side counts reads that have not happened.
+     - medium
+     - The pointers, toggles and reset pins are bounded to one core period, taken from the period in the constraints. The FIFO word (two core periods) and the held response (two ring periods) keep a bound of 1,000 ps, with the reason given beside each.
+     - run ``release-1.2`` (constrained, exceptions and slack in ``qep-1g2``)
+   * - G5
+     - The plan put the ``out_tready`` class down to a capture clock 36 ps earlier than the mean. In the released layout every port register is within about 10 ps of the mean and the rest is OCV on the insertion delay, which no clock move removes. The same 256 registers launch ``out_tdata``, so a later clock would take slack from the outputs' 301.5 ps.
+     - medium
+     - The class is fan-out, fixed by a buffer tree from the ``out_tready`` pin along the east edge with sizing and threshold voltage. The output paths' slack is read before any clock offset is tried.
+     - run ``release-1.2`` (slack and clocks in ``qep-1g2``)

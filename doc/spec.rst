@@ -199,3 +199,30 @@ Test
 ----
 
 Every flop is a scan flop, stitched by location into 16 chains of at most about 1,000 after global placement: fifteen on ``core_clk`` and one on ``ring_clk``, so no chain crosses a domain. Once the clock tree is built, each chain keeps its flops but is ordered again so that neighbours share a clock leaf. The kit's scan flop has only an inverted output, so chains invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a synchronizer's first stage.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh for a ``core_clk`` period of 831.5 ps. It is a drop-in for release 1.1 at the chip. The ports, pins, pin order, outline, function, latency in cycles, ring and scan are those of release 1.1, and so are the routing layers, the empty third of M7 and the supply on M8 and M9. Only its cells, wires and clock tree are its own, and releases 1.0 and 1.1 are not changed by it.
+
+The grade draws more supply current than release 1.1, so it leaves the chip a smaller share of the IR-drop limit. The integration notes give the grade's current and the chip's share at that current beside those of release 1.1 (Integration notes, section IR drop).
+
+=============================== =====================================================================
+Item                            Target
+=============================== =====================================================================
+``core_clk``                    831.5 ps (at most 833 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; 30 ps setup and 8 ps hold uncertainty
+``ring_clk``                    250 MHz at the chip, stated and timed at 3,332 ps with 120 ps uncertainty
+Modes                           ``func``, and ``shift`` with both clocks at 100 MHz, as in release 1.1
+Input stream                    450 ps outside the block, 351.5 ps inside
+Output stream                   500 ps outside the block, 301.5 ps inside
+Ring                            1.6 ns input and output delay
+Crossing and reset bounds       one core period (831.5 ps) for the Gray pointers, toggles and reset pins; 1,000 ps for the FIFO word and the held response
+Static IR drop                  3% per rail, 256x32 macros at 1.8 mW and 64x64 macros at 2.4 mW (the 1.0 GHz figures scaled with the clock)
+SLVT                            at most 28% of cells
+Throughput                      one row per cycle (38.5 GB/s) sustained on the testbench workload
+Latency                         column-buffer read to output-buffer write 21 cycles, the same in every configuration
+=============================== =====================================================================
+
+The stream delays outside the block belong to the neighbouring units and stay as they are. After the 30 ps setup uncertainty, a stream input has 831.5 - 450 - 30 = 351.5 ps inside the block and a stream output 831.5 - 500 - 30 = 301.5 ps, both figures at the 831.5 ps period. The crossing and reset bounds follow the period in the constraints. The FIFO word keeps its own 1,000 ps, because the core reads it two core periods (1,663 ps) after its pointer, and so does the held response, which has two ring periods. The latency stays at 21 cycles, although 24 are allowed, so that a compiled query runs unchanged on either grade.
+
+The testbench of release 1.1 derives both clocks from the core period, rounding every delay to its 1 ps grid. At 831.5 ps it runs ``core_clk`` with half periods of 416 ps (832 ps) and ``ring_clk`` with half periods of 1,666 ps (3,332 ps), starting ``ring_clk`` at 1,139 ps. The sign-off runs the testbench at each stated period, within 1% and no faster, so ``ring_clk`` is stated and timed at 3,332 ps, about 4.008 core periods. That is tighter than the chip's 4.0 ns and therefore covers it. The period of 831.5 ps is the longest up to 833 ps, in steps of 0.1 ps, at which the testbench runs each clock no faster than the constraints state it and no ring edge ever falls on a core edge, where the simulator would decide the order of the two. At 833 ps a ring edge meets a core edge at 184.731 ns. ``make bench-edges`` checks the grade's periods, and ``make bench-edges-bad`` shows the check failing at 833 ps.
