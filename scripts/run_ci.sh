@@ -92,6 +92,14 @@ check early signoff run signoff/qep.toml --early build/qep/3_1_gpl.def --out bui
 check floorplan make check-floorplan
 check floorplan-rejects-bad-input bad_floorplan_rejected
 
+# The 1.2 GHz grade: the testbench's edges at its periods, its flow
+# through global placement, equivalence of that netlist and its early check
+check bench-edges make bench-edges
+check bench-edges-rejects-meeting make bench-edges-bad
+check grade-flow make g1g2-gpl
+check grade-equivalence make g1g2-equivalence-gpl
+check grade-early signoff run signoff/qep_1g2.toml --early build/qep_1g2/3_1_gpl.def --out build/signoff/ci-early-1g2
+
 check eco1-function eco_function_done
 
 echo "failed checks: ${failures[*]:-none}"
