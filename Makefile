@@ -340,7 +340,7 @@ g1g2-equivalence-gpl: $(G1G2)/design.json
 	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) equivalence
 
 # hand-off views of the grade, named after their own run
-VIEWS_RUN_1G2 ?= unrecorded
+VIEWS_RUN_1G2 ?= g1g2-3
 G1G2_VIEWS = VIEWS_DIR=$(G1G2)/views VIEWS_RUN=$(VIEWS_RUN_1G2) VIEWS_COMMITTED=views/1g2
 
 g1g2-views: $(G1G2)/design.json
