@@ -38,10 +38,13 @@ LATENCY_THREADS ?= 4
 LATENCY_TIMEOUT ?= 600
 LATENCY_LOGS := bench coverage mutants/bench0 gatesim activity
 LATENCY_CUT_LOG := bench/run.test=workload.log
+LATENCY_MODEL ?= tb/qep_model.sv
+LATENCY_DESIGN ?= design.json
+LATENCY_GROUPS ?=
 
 # offset check logged to $(1), with more arguments from the file $(2)
 run_latency_offset = mkdir -p $(LATENCY_DIR) \
-	&& printf '%s\n' $(abspath $(RTL_FILES) $(SIMULATION_MODELS) tb/qep_model.sv tests/latency_offset_tb.sv) \
+	&& printf '%s\n' $(abspath $(RTL_FILES) $(SIMULATION_MODELS) $(LATENCY_MODEL) tests/latency_offset_tb.sv) \
 		> $(LATENCY_DIR)/files.f \
 	&& echo "latency offset: simulating the RTL with tagged rows$(if $(2), and $(2))" \
 	&& cd $(LATENCY_DIR) && timeout $(LATENCY_TIMEOUT) $(SIMULATOR) sim -f files.f $(if $(2),-f $(abspath $(2))) \
@@ -61,7 +64,8 @@ latency-offset-bad:
 
 latency-report: latency-offset latency-offset-bad
 	@if [ -z "$(LATENCY_RUN)" ]; then echo "latency report: FAIL give the sign-off run's name in LATENCY_RUN"; exit 1; fi
-	@python3 scripts/latency_report.py --signoff $(LATENCY_SIGNOFF) --run $(LATENCY_RUN) \
+	@python3 scripts/latency_report.py --signoff $(LATENCY_SIGNOFF) --run $(LATENCY_RUN) --design $(LATENCY_DESIGN) \
+		$(if $(LATENCY_GROUPS),--groups $(LATENCY_GROUPS)) \
 		$(if $(LATENCY_COMMIT),--commit $(LATENCY_COMMIT)) --offset-log $(LATENCY_DIR)/offset.log \
 		--offset-bad-log $(LATENCY_DIR)/offset_bad.log --out $(LATENCY_REPORT)
 
