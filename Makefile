@@ -39,7 +39,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean \
 	eco1 eco1-sources eco1-synth eco1-views eco1-views-copy eco1-own-checks \
-	g1g2 g1g2-sources g1g2-gpl g1g2-place g1g2-groute g1g2-equivalence-gpl g1g2-views g1g2-views-copy g1g2-own-checks
+	g1g2 g1g2-sources g1g2-gpl g1g2-place g1g2-groute g1g2-picture g1g2-equivalence-gpl g1g2-views g1g2-views-copy g1g2-own-checks
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -328,12 +328,18 @@ done
 echo "grade 1g2: $$(ls $(G1G2_FAULTS) | wc -l) planted faults apply to the grade's sources"
 endef
 
-# the grade to GDS, and its stages for CI and for closure
+# The grade to GDS, and its stages for CI and for closure. Reach the
+# grade's folder through these targets, which give its settings: a block
+# target with BUILD=$(G1G2) alone sees other settings and rebuilds it.
 g1g2: $(G1G2)/design.json
 	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) gds
 
 g1g2-gpl g1g2-place g1g2-groute: g1g2-%: $(G1G2)/design.json
 	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) $*
+
+# picture of the grade's routed layout
+g1g2-picture: $(G1G2)/design.json
+	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) final-picture
 
 # equivalence of the grade's stitched netlist of global placement
 g1g2-equivalence-gpl: $(G1G2)/design.json
