@@ -5,6 +5,21 @@ The 1.2 GHz grade of ``qep`` is a drop-in for release 1.1 at the chip (Mangaia-Q
 
 .. include:: generated/1g2/run.rst
 
+Port timing
+-----------
+
+The budgets outside the block are those of release 1.1 (Integration notes, section Port timing), counted from the mean clock arrival at the block's registers. Inside the block the stream ports have 351.5 ps (inputs) and 301.5 ps (outputs) of the 831.5 ps cycle after the setup uncertainty. The slack left on each stream port path of run g1g2-3, at the slow corner with the routed layout's parasitics, is as follows. The Bus plan, 1.2 GHz grade, gives the same hops with their layers.
+
+==================================================== =========== =================
+Ports                                                Endpoints   Worst slack (ps)
+==================================================== =========== =================
+``in_tdata``, ``in_tvalid``, ``in_tlast`` (in)       259         +62.4
+``in_tready`` (out)                                  1           +118.7
+``out_tdata``, ``out_tvalid``, ``out_tlast``,        260         +84.4
+``out_tuser`` (out)
+``out_tready`` (in)                                  265         +15.6
+==================================================== =========== =================
+
 Clocks
 ------
 
