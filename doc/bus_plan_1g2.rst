@@ -15,4 +15,4 @@ Every hop
 
 .. include:: generated/1g2/bus_hops.rst
 
-The slack is read at 831.5 ps against the grade's constraints. The ``out_tready`` hop starts at a pin whose input delay takes 500 ps of the cycle, which leaves 301.5 ps for the pin, the load enable and the buffer tree that carries it along the east edge to every output and skid register (run record Speed grade 1.2 GHz: closure by class).
+The slack is read at 831.5 ps against the grade's constraints. The ``out_tready`` hop starts at a pin whose input delay takes 500 ps of the cycle, which leaves 301.5 ps for the pin, the load enable and the buffer tree that carries it along the east edge to every output and skid register (run record Speed grade 1.2 GHz: closure by class, section ``out_tready``).

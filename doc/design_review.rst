@@ -122,12 +122,12 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
      - New flops join the nearest ungated ``core_clk`` leaf.
      - equivalence of the ECO netlist with the patched RTL; the sign-off's gate-level bench (``gatesim``) of the ECO netlist; the ECO script takes only leaves whose path up to ``core_clk`` holds buffers alone
    * - G1
-     - The locked testbench runs ``ring_clk`` at 4.008 core periods, 3.339 ns at an 833 ps period, while the plan would have stated and timed it at 4.0 ns. No run then applies the stated ring period within 1%, and the power check refuses a clock faster than its constraint, so the bench, power and IR checks fail. At 833 ps a ring edge also lands on a core edge of the bench's 1 ps grid (at 184.731 ns), which the bench was written to avoid.
+     - The testbench of release 1.1 runs ``ring_clk`` at 4.008 core periods, 3.339 ns at an 833 ps period, while the plan would have stated and timed it at 4.0 ns. No run then applies the stated ring period within 1%, and the power check refuses a clock faster than its constraint, so the bench, power and IR checks fail. At 833 ps a ring edge also lands on a core edge of the bench's 1 ps grid (at 184.731 ns), which the bench was written to avoid.
      - high
      - ``ring_clk`` is stated and timed at 3,332 ps, the period at which the bench runs it and tighter than the chip's 4.0 ns. The core period is 831.5 ps, the longest up to 833 ps at which the bench runs no clock faster than stated and no ring edge meets a core edge.
-     - run ``release-1.2`` (bench, power, ir and slack on ``ring_clk`` in ``qep-1g2``); ``make bench-edges``, and ``make bench-edges-bad`` failing at 833 ps
+     - run ``release-1.2`` (the bench's clock items, power, ir and slack on ``ring_clk`` in ``qep-1g2``); ``make bench-edges``, and ``make bench-edges-bad`` failing at 833 ps
    * - G2
-     - Release 1.1 drops 12.3 mV in the block at about 224 mA, which leaves the chip 8.7 mV of the 21 mV limit. At 1.2 GHz the block draws about 268 mA and drops about 14.8 mV, within its own 3%, but a chip grid built for release 1.1 then drops 10.5 mV, 25.3 mV in all.
+     - Release 1.1 drops 12.3 mV in the block at about 224 mA, which leaves the chip 8.7 mV of the 21 mV limit. At 1.2 GHz the block draws about 268 mA and drops about 14.7 mV, within its own 3%, but a chip grid built for release 1.1 then drops 10.5 mV, 25.2 mV in all.
      - high
      - The grade is a drop-in for ports, pins, outline, function and latency, not for the supply. The integration notes give its current and the chip's share of the limit at that current beside release 1.1's (Integration notes, section IR drop).
      - run ``release-1.2`` (ir in ``qep-1g2`` and the integration tables regenerated from it)

@@ -203,7 +203,7 @@ Every flop is a scan flop, stitched by location into 16 chains of at most about 
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh for a ``core_clk`` period of 831.5 ps. It is a drop-in for release 1.1 at the chip. The ports, pins, pin order, outline, function, latency in cycles, ring and scan are those of release 1.1, and so are the routing layers, the empty third of M7 and the supply on M8 and M9. Only its cells, wires and clock tree are its own, and releases 1.0 and 1.1 are not changed by it.
+The 1.2 GHz grade is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh for a ``core_clk`` period of 831.5 ps. It is a drop-in for release 1.1 at the chip in its ports, pins, outline, function and latency, though not in its supply current. The ports, pins, pin order, outline, function, latency in cycles, ring and scan are those of release 1.1, and so are the routing layers, the empty third of M7 and the supply on M8 and M9. Only its cells, wires and clock tree are its own, and releases 1.0 and 1.1 are not changed by it.
 
 The grade draws more supply current than release 1.1, so it leaves the chip a smaller share of the IR-drop limit. The integration notes give the grade's current and the chip's share at that current beside those of release 1.1 (Integration notes, section IR drop).
 
@@ -223,6 +223,6 @@ Throughput                      one row per cycle (38.5 GB/s) sustained on the t
 Latency                         column-buffer read to output-buffer write 21 cycles, the same in every configuration
 =============================== =====================================================================
 
-The stream delays outside the block belong to the neighbouring units and stay as they are. After the 30 ps setup uncertainty, a stream input has 831.5 - 450 - 30 = 351.5 ps inside the block and a stream output 831.5 - 500 - 30 = 301.5 ps, both figures at the 831.5 ps period. The crossing and reset bounds follow the period in the constraints. The FIFO word keeps its own 1,000 ps, because the core reads it two core periods (1,663 ps) after its pointer, and so does the held response, which has two ring periods. The latency stays at 21 cycles, although 24 are allowed, so that a compiled query runs unchanged on either grade.
+The stream delays outside the block belong to the neighbouring units and stay as they are. After the 30 ps setup uncertainty, a stream input has 831.5 - 450 - 30 = 351.5 ps inside the block and a stream output 831.5 - 500 - 30 = 301.5 ps, both figures at the 831.5 ps period. The crossing and reset bounds follow the period in the constraints. The FIFO word and the held response keep their bound of 1,000 ps. The core reads a FIFO word two core periods (1,663 ps) after its pointer, and the held response stays for two ring periods. The latency stays at 21 cycles, although 24 are allowed, so that a compiled query runs unchanged on either grade.
 
-The testbench of release 1.1 derives both clocks from the core period, rounding every delay to its 1 ps grid. At 831.5 ps it runs ``core_clk`` with half periods of 416 ps (832 ps) and ``ring_clk`` with half periods of 1,666 ps (3,332 ps), starting ``ring_clk`` at 1,139 ps. The sign-off runs the testbench at each stated period, within 1% and no faster, so ``ring_clk`` is stated and timed at 3,332 ps, about 4.008 core periods. That is tighter than the chip's 4.0 ns and therefore covers it. The period of 831.5 ps is the longest up to 833 ps, in steps of 0.1 ps, at which the testbench runs each clock no faster than the constraints state it and no ring edge ever falls on a core edge, where the simulator would decide the order of the two. At 833 ps a ring edge meets a core edge at 184.731 ns. ``make bench-edges`` checks the grade's periods, and ``make bench-edges-bad`` shows the check failing at 833 ps.
+The testbench of release 1.1 derives both clocks from the core period, rounding every delay to its 1 ps grid. At 831.5 ps it runs ``core_clk`` with half periods of 416 ps (832 ps) and ``ring_clk`` with half periods of 1,666 ps (3,332 ps), starting ``ring_clk`` at 1,139 ps. The sign-off runs the testbench at each stated period, within 1% and no faster, so ``ring_clk`` is stated and timed at 3,332 ps, about 4.007 core periods. That is tighter than the chip's 4.0 ns and therefore covers it. The period of 831.5 ps is the longest up to 833 ps, in steps of 0.1 ps, at which the testbench runs each clock no faster than the constraints state it and no ring edge ever falls on a core edge. Where the two meet, the simulator decides their order. At 833 ps a ring edge meets a core edge at 184.731 ns. ``make bench-edges`` checks the grade's periods, and ``make bench-edges-bad`` shows the check failing at 833 ps.

@@ -8,11 +8,11 @@ The paths of each class were timed before and after with ``make bus-plan BUS_LIS
 Runs
 ----
 
-Run g1g2-1 was the release flow at 831.5 ps with nothing else changed. Synthesis read the grade's period from the constraints and gave 54,481 logic cells with 8.0% LVT and 6.6% SLVT, against 5.7% and 3.2% at 1.0 GHz. Placement repair reached +24.7 ps. The clock tree stage then stopped, because setup repair had removed eleven of the sixteen scan output buffers that the scan stitch places, and the scan restitch expects each chain to end on one. Once the restitch put a buffer back where one was missing, the run reached the final stage at +1.2 ps, but chain 11 kept only 54 of its 899 flops: repair had put a pair of inverters between two flops of the chain (``rebuffer1892``, an ``INVx4``, on the ``QN`` net of ``u_grid.stage[2].slot[0].mul.u_cell.operand_a[24]``), and the restitch followed only buffers.
+Run g1g2-1 was the release flow at 831.5 ps with nothing else changed. Synthesis read the grade's period from the constraints and gave 54,481 logic cells, of which 8.0% LVT and 6.6% SLVT, against 5.7% and 3.2% of the synthesized cells at 1.0 GHz. Placement repair reached +24.7 ps. The clock tree stage then stopped, because setup repair had removed eleven of the sixteen scan output buffers that the scan stitch places, and the scan restitch expects each chain to end on one. Once the restitch put a buffer back where one was missing, the run reached the final stage at +1.2 ps, but chain 11 kept only 54 of its 899 flops. Repair had put a pair of inverters between two flops of the chain (``rebuffer1892``, an ``INVx4``, on the ``QN`` net of ``u_grid.stage[2].slot[0].mul.u_cell.operand_a[24]``), and the restitch followed only buffers.
 
 Run g1g2-2 walks a chain through inverters as well. Repair keeps every net's function, so a scan input is only ever reached through an even number of them. Every chain kept its flops (``SCAN PASS 16 chains``), and the run reached +1.3 ps at the slow corner and +10.1 ps of hold at the fast corner. The sign-off's ``slack`` and ``electrical`` passed on this layout (``--only``, 36 of 36 and 13 of 13 items). The worst path was the ``out_tready`` class, and the repair on the routed layout had only brought the worst setup slack from -9.2 ps to just above zero, because it stops at zero.
 
-Run g1g2-3 asks the repair on the routed layout for 15 ps in hand (``QEP_ECO_SETUP_MARGIN=15``, a grade setting that the releases leave unset). It resized 20 cells where g1g2-2 resized 7 and reached +15.6 ps. Everything before that stage is byte-equal to g1g2-2. Neither of the two fixes to the scan restitch and the routed repair is taken by release 1.0 or ECO 1, whose DEFs were rebuilt byte-equal to their releases after both.
+Run g1g2-3 asks the repair on the routed layout for 15 ps in hand (``QEP_ECO_SETUP_MARGIN=15``, a grade setting that the releases leave unset). It resized 20 cells where g1g2-2 resized 7 and reached +15.6 ps. Everything before that stage is byte-equal to g1g2-2. Release 1.0 and ECO 1 take neither the restitch fixes nor the repair margin, and their DEFs were rebuilt byte-equal to their releases after both.
 
 Run g1g2-3 was then signed off whole with ``--record`` (``signoff run signoff/qep_1g2.toml -j 8 --record``, 46 minutes). Setup came out at +16.2 ps and hold at +6.0 ps at FF, and 27 checks passed, among them equivalence, the frozen table against release 1.1 (ports, pins, pin order, outline), crossings, clocks, constrained, exceptions, DRC, LVS, power, IR and all ten planted faults. It failed one run of the testbench and the checks that need every run to pass::
 
@@ -24,7 +24,7 @@ Run g1g2-3 was then signed off whole with ``--record`` (``signoff run signoff/qe
     figures: ... power_mw=187.7 period_ns=0.8315 setup_slack_ns=0.016161 hold_slack_ns=0.005985 ...
     SIGNOFF FAIL qep-1g2 (not signed off): 27 passed; failed: coverage, mutants, gatesim; open: bench
 
-The ring-reset run drives ``ring_rst_n`` low at half a core period after a ``ring_clk`` falling edge and holds it for a fixed 16 ns. At 4,008 ps that spans four rising ``ring_clk`` edges, and the read that the run queues behind the pulse reaches the ring node at the third edge after the rise, the first that the two-flop synchronizer lets through. At the grade's 3,332 ps the same 16 ns spans five edges, so the read reaches the node at the second edge after the rise, while the node is still held, and the node refuses it as the interface requires. The run then waits 2,000 ring edges for a reply and fails. Run from the sign-off's build of the bench, the ring-reset run fails in the same way at each core period tried from 0.80 to 0.91 ns (0.80, 0.822, 0.8315, 0.833, 0.85, 0.90, 0.91) and passes at each from 0.92 to 1.0 ns (0.92, 0.93, 0.94, 0.95, 1.0). In a scratch copy of the bench with the pulse at 16 core periods, the grade's RTL passes the ring-reset, core-reset and ring runs at 831.5 ps. No design change can pass the run as it stands, because the read is on the ring input for one edge only, and the run also requires it to be taken at the third edge. The bench is that of release 1.1 and is kept as it is, so the run stays in ``tb/pending`` with the checks that fail on it.
+The ring-reset run drives ``ring_rst_n`` low at half a core period after a ``ring_clk`` falling edge and holds it for a fixed 16 ns. At the ring period that the bench gives a 1.0 ns core period, 4,008 ps, the pulse spans four rising ``ring_clk`` edges, and the read that the run queues behind the pulse reaches the ring node at the third edge after the rise, the first that the two-flop synchronizer lets through. At the grade's 3,332 ps the same 16 ns spans five edges, so the read reaches the node at the second edge after the rise, while the node is still held, and the node refuses it as the interface requires. The run then waits 2,000 ring edges for a reply and fails. Run from the sign-off's build of the bench, the ring-reset run fails in the same way at each core period tried from 0.80 to 0.91 ns (0.80, 0.822, 0.8315, 0.833, 0.85, 0.90, 0.91) and passes at each from 0.92 to 1.0 ns (0.92, 0.93, 0.94, 0.95, 1.0). In a scratch copy of the bench with both reset pulses at 16 core periods, the grade's RTL passes the ring-reset, core-reset and ring runs at 831.5 ps. That pulse is 13.3 ns there, shorter than the interface's 16 ns, and it passes only because it spans four ring edges again. A pulse of 16 ns or more spans five or more at 3,332 ps, so no legal pulse lets the run's read, which is on the ring input for one edge only, reach the node at the third edge after the rise, as the run requires. No design change can pass the run as it stands. The bench is that of release 1.1 and is kept as it is, so the run stays in ``tb/pending`` with the checks that fail on it.
 
 ==================== ============ ============ ============
 Figure               g1g2-1       g1g2-2       g1g2-3
@@ -46,7 +46,7 @@ hold buffers         --           --           4,090
 Classes
 -------
 
-The classes are those of the grade's plan, each as one hop of ``scripts/timing_classes.tcl``. Slack is the worst setup slack in ps of the class at 831.5 ps.
+The classes are the six groups of paths that missed 831.5 ps on the release 1.0 layout, each as one hop of ``scripts/timing_classes.tcl``. Slack is the worst setup slack in ps of the class at 831.5 ps.
 
 ======================== =========== ========== ========= =========
 Class                    Endpoints   release    g1g2-2    g1g2-3
@@ -63,7 +63,7 @@ Active set to lanes      256         -39.7      +64.6     +64.6
 Active set to ALU
 ~~~~~~~~~~~~~~~~~
 
-Cause. On the release layout the worst path runs from ``u_cfg.active_cfg[2133]`` to ``u_grid.stage[4].slot[1].alu.u_cell.first[23]`` through the operand selection (three ``AO32`` in a row) and a ripple chain of nine full-adder carries (``FAx1`` ``CON``), each 25 to 40 ps. A hold buffer sits on the active bit itself (``hold10704``, 53 ps), and the launch clock is 40 ps later than the capture clock, the active set being behind its clock gate. It arrives at 1,149.5 ps against 1,006.7 ps required::
+Cause. On the release layout the worst path runs from ``u_cfg.active_cfg[2133]`` to ``u_grid.stage[4].slot[1].alu.u_cell.first[23]`` through the operand selection (three ``AO32`` in a row) and a ripple chain of nine full-adder carries (``FAx1`` ``CON``), each 25 to 40 ps. A hold buffer sits on the active bit itself (``hold10704``, 53 ps), and the launch clock is 40 ps later than the capture clock, the active set being behind its clock gate. It arrives at 1,149.5 ps against 1,006.7 ps required (the report's rounding gives -142.7 ps)::
 
     267.7  clock network delay (propagated)
      52.9  377.6 v hold10704/Y (HB1xp67_ASAP7_75t_R)
@@ -84,9 +84,9 @@ Fix. Synthesis at the grade's period keeps four carries in ripple and finishes t
 ``out_tready``
 ~~~~~~~~~~~~~~
 
-Cause. On the release layout the worst path is ``out_tready`` into the skid count (``u_obuf.skid_count[1]``), behind a hold buffer at the pin (``hold8318``, 42 ps) and nine gates. On the grade's layout the skid count no longer limits. The worst path then runs from the pin through the load enable (``u_obuf._06230_``, an ``AO21``) into the 256 output data registers, and its fan-out is carried by a buffer tree that repair built along the east edge, at x = 280 um from y = 14 to 72 um: three branches, each of one or two levels of ``BUFx6f`` to ``BUFx12f`` in SLVT with 19 to 65 loads. Each branch starts with a hold cell (``hold8850``, 42 ps at SS), put there by the hold repair, because ``out_tready`` may change at the mean clock arrival (an input delay of 0) and the shortest paths into the same registers miss hold at FF without it. The 256 registers drive ``out_tdata`` too, and their output paths have 84 ps of slack, so no clock offset was tried (G5).
+Cause. On the release layout the worst path is ``out_tready`` into the skid count (``u_obuf.skid_count[1]``), behind a hold buffer at the pin (``hold8318``, 42 ps) and nine gates. On the grade's layout the skid count no longer limits. The worst path then runs from the pin through the load enable (``u_obuf._06230_``, an ``AO21``) into the 256 output data registers, and its fan-out is carried by a buffer tree that repair built along the east edge, at x = 280 um from y = 14 to 72 um. It has three branches, each of one or two levels of ``BUFx6f`` to ``BUFx12f`` in SLVT with 19 to 65 loads. Each branch starts with a hold cell (``hold8850``, 42 ps at SS), put there by the hold repair, because ``out_tready`` may change at the mean clock arrival (an input delay of 0) and the shortest paths into the same registers miss hold at FF without it. The 256 registers drive ``out_tdata`` too, and their output paths have 84 ps of slack, so no clock offset was tried (Mangaia-QEP design review, row G5).
 
-Fix. The repair on the routed layout of g1g2-3 sized the cells of the tree and of the enable for 15 ps in hand: +1.3 ps became +15.6 ps, and the output paths stayed at +84.4 ps. The hold cells at the branch roots remain, and cost about 42 ps of this class's setup at SS.
+Fix. The repair on the routed layout of g1g2-3 sized the cells of the tree and of the enable for 15 ps in hand. The class went from +1.3 ps to +15.6 ps, and the output paths stayed at +84.4 ps. The hold cells at the branch roots remain, and cost about 42 ps of this class's setup at SS.
 
 Taps to output crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +98,7 @@ Fix. Synthesis at the grade's period builds the decode mostly in SLVT, and the w
 Ring FIFO to shadow
 ~~~~~~~~~~~~~~~~~~~
 
-This class meets on both layouts. A FIFO word is read two core periods after its pointer's first stage at the earliest, so the constraints bound it to 1,000 ps in every grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), and only the Gray pointers and toggles take one core period. The plan's figure of -57 ps is the same path timed against one core period. The worst path arrives 288 ps inside the bound on the grade's layout.
+This class meets on both layouts. A FIFO word is read two core periods after its pointer's first stage at the earliest, so the constraints bound it to 1,000 ps in every grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), and only the Gray pointers and toggles take one core period. Timed against one core period instead, the same path has about -57 ps. The worst path arrives 288 ps inside the bound on the grade's layout.
 
 Active set to lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -107,7 +107,12 @@ Cause. From ``u_cfg.active_cfg[336]`` to ``u_dchan.lane_data[5][10]``, the lane 
 
 Fix. Synthesis at the grade's period splits the decode into ``AND2`` and ``AND3`` stages with fan-outs of 4 to 10 and a ``BUFx5`` for the 26 loads, and the worst path arrives at 935.2 ps, +64.6 ps.
 
+Own checks
+----------
+
+``make g1g2-own-checks`` on the layout of g1g2-3 passed: the floorplan, band and layer checks, the scan shift through all 16 chains (``SCAN PASS 16 chains``), the four-state checks of the RTL and of the final netlist, the SLVT share (3.2% of 63,946 cells), the port-register clocks, the bus slack, the two-instance ring test, the hold buffer table (4,090 hold buffers and cells, 313 um2, of which 1,670 on the ``ring_clk`` registers), the views' bad cases, and equivalence of the final netlist with the patched RTL.
+
 What was not done
 -----------------
 
-No RTL change was needed, so the grade has no patch of its own and no multicycle path. No clock-tree change, no repeater setting and no adder setting of synthesis was made: synthesis chose the adder structures at the grade's period with the release's script. The hold cells at the roots of the ``out_tready`` tree were not moved to its leaves.
+No RTL change was needed, so the grade has no patch of its own and no multicycle path. No clock-tree change, no repeater setting and no adder setting of synthesis was made. Synthesis chose the adder structures at the grade's period with the release's script. The hold cells at the roots of the ``out_tready`` tree were not moved to its leaves.
