@@ -24,7 +24,7 @@ Run g1g2-3 was then signed off whole with ``--record`` (``signoff run signoff/qe
     figures: ... power_mw=187.7 period_ns=0.8315 setup_slack_ns=0.016161 hold_slack_ns=0.005985 ...
     SIGNOFF FAIL qep-1g2 (not signed off): 27 passed; failed: coverage, mutants, gatesim; open: bench
 
-The ring-reset run drives ``ring_rst_n`` low at half a core period after a ``ring_clk`` falling edge and holds it for a fixed 16 ns. At the ring period that the bench gives a 1.0 ns core period, 4,008 ps, the pulse spans four rising ``ring_clk`` edges, and the read that the run queues behind the pulse reaches the ring node at the third edge after the rise, the first that the two-flop synchronizer lets through. At the grade's 3,332 ps the same 16 ns spans five edges, so the read reaches the node at the second edge after the rise, while the node is still held, and the node refuses it as the interface requires. The run then waits 2,000 ring edges for a reply and fails. Run from the sign-off's build of the bench, the ring-reset run fails in the same way at each core period tried from 0.80 to 0.91 ns (0.80, 0.822, 0.8315, 0.833, 0.85, 0.90, 0.91) and passes at each from 0.92 to 1.0 ns (0.92, 0.93, 0.94, 0.95, 1.0). In a scratch copy of the bench with both reset pulses at 16 core periods, the grade's RTL passes the ring-reset, core-reset and ring runs at 831.5 ps. That pulse is 13.3 ns there, shorter than the interface's 16 ns, and it passes only because it spans four ring edges again. A pulse of 16 ns or more spans five or more at 3,332 ps, so no legal pulse lets the run's read, which is on the ring input for one edge only, reach the node at the third edge after the rise, as the run requires. No design change can pass the run as it stands. The bench is that of release 1.1 and is kept as it is, so the run stays in ``tb/pending`` with the checks that fail on it.
+The ring-reset run drives ``ring_rst_n`` low at half a core period after a ``ring_clk`` falling edge and holds it for a fixed 16 ns. At the ring period that the bench gives a 1.0 ns core period, 4,008 ps, the pulse spans four rising ``ring_clk`` edges, and the read that the run queues behind the pulse reaches the ring node at the third edge after the rise, the first that the two-flop synchronizer lets through. At the grade's 3,332 ps the same 16 ns spans five edges, so the read reaches the node at the second edge after the rise, while the node is still held, and the node refuses it as the interface requires. The run then waits 2,000 ring edges for a reply and fails. Run from the sign-off's build of the bench, the ring-reset run fails in the same way at each core period tried from 0.80 to 0.91 ns (0.80, 0.822, 0.8315, 0.833, 0.85, 0.90, 0.91) and passes at each from 0.92 to 1.0 ns (0.92, 0.93, 0.94, 0.95, 1.0). In a scratch copy of the bench with both reset pulses at 16 core periods, the grade's RTL passes the ring-reset, core-reset and ring runs at 831.5 ps. That pulse is 13.3 ns there, shorter than the interface's 16 ns, and it passes only because it spans four ring edges again. Started where the run starts it, 1,250 ps before a rising edge, a pulse of 16 ns or more spans five or more edges at 3,332 ps, so no legal pulse lets the run's read, which is on the ring input for one edge only, reach the node at the third edge after the rise, as the run requires. No design change can pass the run as it stands. The bench is that of release 1.1 and is kept as it is, so the run stays in ``tb/pending`` with the checks that fail on it.
 
 ==================== ============ ============ ============
 Figure               g1g2-1       g1g2-2       g1g2-3
