@@ -34,4 +34,5 @@ release-1.1-b          03229fd    sign-off      +34    0      +7.8   0        0 
 g1g2-1                 93ea4cd    routing       +1.2   0      +10.1  0        0     10,320   Speed grade 1.2 GHz: closure by class
 g1g2-2                 93ea4cd    routing       +1.3   0      +10.1  0        0     10,312   Speed grade 1.2 GHz: closure by class
 g1g2-3                 21e7a29    sign-off      +16.2  0      +6.0   0        0     10,312   Speed grade 1.2 GHz: closure by class
+release-1.2            7169b57    sign-off      +16.2  0      +6.0   0        0     10,312   Release 1.2
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
