@@ -6,7 +6,7 @@ Release 1.1 is release 1.0 with two 32-bit counts, rows issued and rows kept, re
 Patch
 -----
 
-``eco/row_counts.patch`` holds every change to the sources, for ``patch -p1``. ``make eco1-sources`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco1/src``, applies the patch there and writes ``build/eco1/design.json``, which names the patched files for the sign-off.
+``eco/row_counts.patch`` holds every change to the sources, for ``patch -p1``. ``make eco1-sources`` copies ``rtl/``, ``tb/`` and ``design.json`` to ``build/eco1/src``, applies the patch there and writes ``build/eco1/design.json``, which names the patched files for the sign-off. The patch is generated: ``scripts/eco_patch.sh DIR > eco/row_counts.patch`` writes it from a folder ``DIR`` that holds the patched ``rtl/``, ``tb/`` and ``design.json``, as ``git diff`` prints the difference from this checkout's sources.
 
 ================================ =========================================================================
 File in the patched copy         Change
