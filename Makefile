@@ -275,16 +275,16 @@ eco1-own-checks: $(ECO)/8_final.def $(ECO)/8_final.v eco1-synth
 
 # Speed grade 1.2 GHz: the release 1.1 sources, rtl/ with the row counts
 # patch, laid out afresh by the flow of release 1.0 in a folder of its own,
-# at a core_clk period of 831.5 ps and a ring_clk period of 3332 ps. The
-# period is the longest up to 833 ps at which the testbench's ring edges
-# never meet its core edges on the 1 ps grid while it runs each clock no
-# faster than stated (scripts/bench_edges.py). Every setting that only the
-# grade takes is switched on here, so that the releases build as before.
+# at a core_clk period of 831.5 ps and the chip's ring_clk period of
+# 4000 ps, as in the releases. The testbench runs ring_clk at 4008 ps at
+# every core period, and at 831.5 ps its ring edges never meet its core
+# edges on the 1 ps grid (scripts/bench_edges.py). Every setting that only
+# the grade takes is switched on here, so that the releases build as before.
 G1G2 := build/qep_1g2
 G1G2_STAMPS := $(G1G2)/grade_stamps
 G1G2_SOURCES := $(G1G2)/src
 G1G2_CORE_PS := 831.5
-G1G2_RING_PS := 3332
+G1G2_RING_PS := 4000
 g1g2_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1G2)/design.json"))["files"]))')
 
 # the grade's settings for every stage, views and check
@@ -666,15 +666,15 @@ integration-docs-bad:
 	@grep -q 'FAIL the sign-off report has no ir check' $(DOCS_SCRATCH)/no_ir.log
 	@echo "integration docs: both bad reports fail as they must"
 
-# The testbench's clock edges at the grade's periods, and at 833 ps, where a
-# ring edge meets a core edge at 184.731 ns
+# The testbench's clock edges at the grade's periods, and with core_clk at
+# 832 ps, where a ring edge meets a core edge at 31.200 ns
 .PHONY: bench-edges bench-edges-bad
 bench-edges:
 	@python3 scripts/bench_edges.py --core-ps $(G1G2_CORE_PS) --ring-ps $(G1G2_RING_PS)
 
 bench-edges-bad:
 	@mkdir -p $(BUILD)/checks
-	@if python3 scripts/bench_edges.py --core-ps 833 --ring-ps 3338 > $(BUILD)/checks/bench_edges_bad.log; then \
-		echo "bench edges: the periods 833 and 3338 ps passed"; exit 1; fi
-	@grep -q 'FAIL a ring edge meets a core edge at 184.731 ns' $(BUILD)/checks/bench_edges_bad.log
-	@echo "bench edges: the periods 833 and 3338 ps fail as they must"
+	@if python3 scripts/bench_edges.py --core-ps 832 --ring-ps 4000 > $(BUILD)/checks/bench_edges_bad.log; then \
+		echo "bench edges: the periods 832 and 4000 ps passed"; exit 1; fi
+	@grep -q 'FAIL a ring edge meets a core edge at 31.200 ns' $(BUILD)/checks/bench_edges_bad.log
+	@echo "bench edges: the periods 832 and 4000 ps fail as they must"

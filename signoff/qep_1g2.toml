@@ -10,16 +10,17 @@ def = "build/qep_1g2/6_final.def"
 gds = "build/qep_1g2/6_final.gds"
 
 # The constraints take the grade's periods: core_clk at 831.5 ps and
-# ring_clk at 3332 ps, about 4.008 times that, as the testbench runs them
+# ring_clk at 4000 ps, the chip's 250 MHz as in the releases (the
+# testbench runs ring_clk at 4008 ps at every core period)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "3332" }
+vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "4000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "3332" }
+vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "4000" }
 
 # The grade is a drop-in for release 1.1 at the chip, so it keeps that
 # layout's ports, pins, pin order and outline. Its cells, wires and clock
