@@ -275,15 +275,18 @@ eco1-own-checks: $(ECO)/8_final.def $(ECO)/8_final.v eco1-synth
 
 # Speed grade 1.2 GHz: the release 1.1 sources, rtl/ with the row counts
 # patch, laid out afresh by the flow of release 1.0 in a folder of its own,
-# at a core_clk period of 831.5 ps and the chip's ring_clk period of
+# at a core_clk period of 827.3 ps and the chip's ring_clk period of
 # 4000 ps, as in the releases. The testbench runs ring_clk at 4008 ps at
-# every core period, and at 831.5 ps its ring edges never meet its core
-# edges on the 1 ps grid (scripts/bench_edges.py). Every setting that only
-# the grade takes is switched on here, so that the releases build as before.
+# every core period. 827.3 ps is the longest period up to 833 ps, in steps
+# of 0.1 ps, at which its ring edges never meet its core edges on the 1 ps
+# grid (scripts/bench_edges.py) and its framing run's sweep brackets the
+# edge that sets the framing error (Mangaia-QEP specification, section
+# Speed grade 1.2 GHz). Every setting that only the grade takes is switched
+# on here, so that the releases build as before.
 G1G2 := build/qep_1g2
 G1G2_STAMPS := $(G1G2)/grade_stamps
 G1G2_SOURCES := $(G1G2)/src
-G1G2_CORE_PS := 831.5
+G1G2_CORE_PS := 827.3
 G1G2_RING_PS := 4000
 g1g2_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G1G2)/design.json"))["files"]))')
 
@@ -346,7 +349,7 @@ g1g2-equivalence-gpl: $(G1G2)/design.json
 	@$(MAKE) --no-print-directory $(G1G2_SETTINGS) equivalence
 
 # hand-off views of the grade, named after their own run
-VIEWS_RUN_1G2 ?= g1g2-3
+VIEWS_RUN_1G2 ?= g1g2-5
 G1G2_VIEWS = VIEWS_DIR=$(G1G2)/views VIEWS_RUN=$(VIEWS_RUN_1G2) VIEWS_COMMITTED=views/1g2
 
 g1g2-views: $(G1G2)/design.json
@@ -392,10 +395,10 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 is built and signed off first, then ECO 1 on its routed
-# layout, whose layouts are then held to the hashes of their releases, and
-# last the 1.2 GHz grade. Every sign-off and every set of own checks runs,
-# and the first failure decides the exit code. Each level's views name
-# their own run.
+# layout, and then the 1.2 GHz grade. The three layouts are held to the
+# hashes of their releases once all are built, and the grade is signed
+# off last. Every sign-off and every set of own checks runs, and the first
+# failure decides the exit code. Each level's views name their own run.
 VIEWS_RUN_ECO1 ?= release-1.1
 
 signoff:
@@ -406,8 +409,8 @@ signoff:
 	$(MAKE) eco1 eco1-views; eco_build=$$?; \
 	signoff run signoff/qep_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); eco=$$?; \
 	$(MAKE) eco1-own-checks; eco_checks=$$?; \
-	$(MAKE) check-released-layouts check-released-layouts-bad; layouts=$$?; \
 	$(MAKE) g1g2 g1g2-views; grade_build=$$?; \
+	$(MAKE) check-released-layouts check-released-layouts-bad; layouts=$$?; \
 	signoff run signoff/qep_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
 	$(MAKE) g1g2-own-checks; grade_checks=$$?; \
 	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco," \
@@ -416,13 +419,14 @@ signoff:
 	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks $$layouts $$grade_build $$grade \
 		$$grade_checks; do [ $$code -eq 0 ] || exit $$code; done
 
-# The DEFs of release 1.0 and of ECO 1 against those of their releases
+# The DEFs of release 1.0, of ECO 1 and of the 1.2 GHz grade against those
+# of their releases
 RELEASED_LAYOUTS ?= runs/released_layouts.md5
 
 .PHONY: check-released-layouts check-released-layouts-bad
 check-released-layouts:
 	@md5sum --check --strict $(RELEASED_LAYOUTS)
-	@echo "released layouts: release 1.0 and ECO 1 are byte-equal to their releases"
+	@echo "released layouts: release 1.0, ECO 1 and the 1.2 GHz grade are byte-equal to their releases"
 
 # the same against a list in which the ECO's hash is off by one digit
 check-released-layouts-bad:
@@ -433,6 +437,7 @@ check-released-layouts-bad:
 		then echo "released layouts: a list with a wrong hash passed"; exit 1; fi
 	@grep -qx 'build/eco1/8_final.def: FAILED' $(BUILD)/checks/released_layouts_bad.log
 	@grep -qx 'build/qep/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
+	@grep -qx 'build/qep_1g2/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
 	@echo "released layouts: the list with a wrong hash fails as it must"
 
 # The project's own checks beside the sign-off command, on the final layout

@@ -51,7 +51,7 @@ set_false_path -hold -from [get_cells ${fifo}write_gray*] -to [get_cells ${fifo}
 # A FIFO word is written at the ring_clk edge that advances the write pointer, and the core
 # reads it two core_clk edges after the pointer's first stage at the earliest, so the word has
 # two core_clk periods. Bound it to 1000 ps in every grade: one period of the 1.0 GHz releases,
-# with a whole period of margin, and 663 ps inside the two periods of the 831.5 ps grade. No
+# with a whole period of margin, and 654.6 ps inside the two periods of the 827.3 ps grade. No
 # hold check applies.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells ${fifo}entry*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells ${fifo}entry*] -to [get_clocks core_clk]

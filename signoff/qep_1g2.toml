@@ -1,5 +1,5 @@
 # Mangaia-QEP sign-off configuration for the 1.2 GHz grade of qep, the
-# release 1.1 function laid out afresh at a core_clk period of 831.5 ps
+# release 1.1 function laid out afresh at a core_clk period of 827.3 ps
 include = ["signoff/qep_1g2.limits.toml", "signoff/qep_block.toml"]
 name = "qep-1g2"
 design = "build/qep_1g2/design.json"
@@ -9,18 +9,18 @@ synth = "build/qep_1g2/1_synth.v"
 def = "build/qep_1g2/6_final.def"
 gds = "build/qep_1g2/6_final.gds"
 
-# The constraints take the grade's periods: core_clk at 831.5 ps and
+# The constraints take the grade's periods: core_clk at 827.3 ps and
 # ring_clk at 4000 ps, the chip's 250 MHz as in the releases (the
 # testbench runs ring_clk at 4008 ps at every core period)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "4000" }
+vars = { QEP_CORE_PERIOD_PS = "827.3", QEP_RING_PERIOD_PS = "4000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { QEP_CORE_PERIOD_PS = "831.5", QEP_RING_PERIOD_PS = "4000" }
+vars = { QEP_CORE_PERIOD_PS = "827.3", QEP_RING_PERIOD_PS = "4000" }
 
 # The grade is a drop-in for release 1.1 at the chip, so it keeps that
 # layout's ports, pins, pin order and outline. Its cells, wires and clock
