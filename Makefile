@@ -299,9 +299,19 @@ G1G2_SETTINGS = BUILD=$(G1G2) RTL_FILES="$(g1g2_rtl_files)" QEP_CORE_PERIOD_PS=$
 
 g1g2-sources: $(G1G2)/design.json
 
+# The grade's periods in a file whose content the sources' stamp includes,
+# so that a new period writes the design file again
+G1G2_PERIODS := $(G1G2)/grade_periods.txt
+
+.PHONY: g1g2-periods
+$(G1G2_PERIODS): g1g2-periods
+	@mkdir -p $(@D)
+	@echo "core_clk $(G1G2_CORE_PS) ps, ring_clk $(G1G2_RING_PS) ps" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade 1g2: periods $$(cat $@)"; fi
+
 # patched copy of the sources, and the design file at the grade's clocks
 $(G1G2_STAMPS)/sources.md5: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json scripts/eco_design.py \
-		scripts/bench_edges.py
+		scripts/bench_edges.py $(G1G2_PERIODS)
 	$(stamp)
 
 $(G1G2)/design.json: $(G1G2_STAMPS)/sources.md5
