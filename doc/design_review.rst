@@ -5,7 +5,7 @@ The plan was read against the statement of work by reviewers who had no part in 
 
 Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1, which adds the two row counts to the signed-off database of release 1.0 (Mangaia-QEP interface, section Row counts). One minor point needs no row: writes to 0x04 to 0x07 are refused while an apply is pending, as every write is.
 
-Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Each is covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it.
+Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
      - The testbench of release 1.1 runs ``ring_clk`` at 4.008 core periods, 3.339 ns at an 833 ps period, while the plan would have stated and timed it at 4.0 ns. No run then applies the stated ring period within 1%, and the power check refuses a clock faster than its constraint, so the bench, power and IR checks fail. At 833 ps a ring edge also lands on a core edge of the bench's 1 ps grid (at 184.731 ns), which the bench was written to avoid.
      - high
      - ``ring_clk`` is stated and timed at 3,332 ps, the period at which the bench runs it and tighter than the chip's 4.0 ns. The core period is 831.5 ps, the longest up to 833 ps at which the bench runs no clock faster than stated and no ring edge meets a core edge.
-     - run ``release-1.2`` (the bench's clock items, power, ir and slack on ``ring_clk`` in ``qep-1g2``); ``make bench-edges``, and ``make bench-edges-bad`` failing at 833 ps
+     - superseded by row G1r: run ``release-1.2`` signed this fix off except for the ring-reset run, which it broke
    * - G2
      - Release 1.1 drops 12.3 mV in the block at about 224 mA, which leaves the chip 8.7 mV of the 21 mV limit. At 1.2 GHz the block draws about 268 mA and drops about 14.7 mV, within its own 3%, but a chip grid built for release 1.1 then drops 10.5 mV, 25.2 mV in all.
      - high
@@ -146,3 +146,8 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
      - medium
      - The class is fan-out, fixed by a buffer tree from the ``out_tready`` pin along the east edge with sizing and threshold voltage. The output paths' slack is read before any clock offset is tried.
      - run ``release-1.2`` (slack and clocks in ``qep-1g2``)
+   * - G1r
+     - G1, revised after release 1.2. With ``ring_clk`` stated and timed at 3,332 ps as G1 had it, the bench's ring-reset run holds ``ring_rst_n`` low for a fixed 16 ns from half a core period after a ring falling edge. That spans five ring rising edges instead of four, so the read that the run drives for the third edge after the rise reaches the node at the second, inside the two-flop synchronizer window. The node refuses it as the interface requires, no reply comes, and the run fails at every core period from 0.80 to 0.91 ns; gatesim, coverage and mutants fail with it.
+     - high
+     - The ring clock is the chip's 250 MHz in every grade. The bench runs ``ring_clk`` at its own 4.008 ns whatever ``+period_ns`` says, which leaves every run at ``+period_ns=1`` as it was. The grade states and times ``ring_clk`` at 4,000 ps in its design file, build and sign-off modes, and is laid out again at that. At 831.5 ps the bench's edges stay apart, but its framing run then fails: its sweep lands beats at -3, -1, 1, 2 and 3 core edges from a ring edge and never at 0, because with the ring clock at its own period the count of core edges between two ring edges changes from one try to the next. ``core_clk`` is therefore 827.3 ps, the longest period up to 833 ps at which the edges stay apart (core edges on multiples of 414 ps, ring edges on 1,133 + 2,004 k ps) and the framing sweep brackets the edge that sets the error (Mangaia-QEP specification, section Speed grade 1.2 GHz).
+     - the ring-reset run and every other bench run at the grade's clocks in the grade's sign-off of run g1g2-5 and of run ``release-1.3``; the release 1.0 and ECO 1 bench logs at 1.0 ns compared before and after the bench change (run bench-ring-clock); ``make bench-edges``, and ``make bench-edges-bad`` failing with ``core_clk`` at 832 ps; the framing run at 831.5 ps in the sign-off of run g1g2-4, which fails

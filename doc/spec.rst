@@ -203,26 +203,31 @@ Every flop is a scan flop, stitched by location into 16 chains of at most about 
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh for a ``core_clk`` period of 831.5 ps. It is a drop-in for release 1.1 at the chip in its ports, pins, outline, function and latency, though not in its supply current. The ports, pins, pin order, outline, function, latency in cycles, ring and scan are those of release 1.1, and so are the routing layers, the empty third of M7 and the supply on M8 and M9. Only its cells, wires and clock tree are its own, and releases 1.0 and 1.1 are not changed by it.
+The 1.2 GHz grade is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh for a ``core_clk`` period of 827.3 ps. It is a drop-in for release 1.1 at the chip in its ports, pins, outline, function and latency, though not in its supply current. The ports, pins, pin order, outline, function, latency in cycles, ring and scan are those of release 1.1, and so are the routing layers, the empty third of M7 and the supply on M8 and M9. Only its cells, wires and clock tree are its own, and releases 1.0 and 1.1 are not changed by it.
 
 The grade draws more supply current than release 1.1, so it leaves the chip a smaller share of the IR-drop limit. The integration notes give the grade's current and the chip's share at that current beside those of release 1.1 (Integration notes, section IR drop).
 
 =============================== =====================================================================
 Item                            Target
 =============================== =====================================================================
-``core_clk``                    831.5 ps (at most 833 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; 30 ps setup and 8 ps hold uncertainty
-``ring_clk``                    250 MHz at the chip, stated and timed at 3,332 ps with 120 ps uncertainty
+``core_clk``                    827.3 ps (at most 833 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; 30 ps setup and 8 ps hold uncertainty
+``ring_clk``                    250 MHz at the chip, stated and timed at 4,000 ps with 120 ps uncertainty, as in release 1.1
 Modes                           ``func``, and ``shift`` with both clocks at 100 MHz, as in release 1.1
-Input stream                    450 ps outside the block, 351.5 ps inside
-Output stream                   500 ps outside the block, 301.5 ps inside
+Input stream                    450 ps outside the block, 347.3 ps inside
+Output stream                   500 ps outside the block, 297.3 ps inside
 Ring                            1.6 ns input and output delay
-Crossing and reset bounds       one core period (831.5 ps) for the Gray pointers, toggles and reset pins; 1,000 ps for the FIFO word and the held response
+Crossing and reset bounds       one core period (827.3 ps) for the Gray pointers, toggles and reset pins; 1,000 ps for the FIFO word and the held response
 Static IR drop                  3% per rail, 256x32 macros at 1.8 mW and 64x64 macros at 2.4 mW (the 1.0 GHz figures scaled with the clock)
 SLVT                            at most 28% of cells
-Throughput                      one row per cycle (38.5 GB/s) sustained on the testbench workload
+Throughput                      one row per cycle (38.7 GB/s) sustained on the testbench workload
 Latency                         column-buffer read to output-buffer write 21 cycles, the same in every configuration
 =============================== =====================================================================
 
-The stream delays outside the block belong to the neighbouring units and stay as they are. After the 30 ps setup uncertainty, a stream input has 831.5 - 450 - 30 = 351.5 ps inside the block and a stream output 831.5 - 500 - 30 = 301.5 ps, both figures at the 831.5 ps period. The crossing and reset bounds follow the period in the constraints. The FIFO word and the held response keep their bound of 1,000 ps. The core reads a FIFO word two core periods (1,663 ps) after its pointer, and the held response stays for two ring periods. The latency stays at 21 cycles, although 24 are allowed, so that a compiled query runs unchanged on either grade.
+The stream delays outside the block belong to the neighbouring units and stay as they are. After the 30 ps setup uncertainty, a stream input has 827.3 - 450 - 30 = 347.3 ps inside the block and a stream output 827.3 - 500 - 30 = 297.3 ps, both figures at the 827.3 ps period. The crossing and reset bounds follow the period in the constraints. The FIFO word and the held response keep their bound of 1,000 ps. The core reads a FIFO word two core periods (1,654.6 ps) after its pointer, and the held response stays for two ring periods. The latency stays at 21 cycles, although 24 are allowed, so that a compiled query runs unchanged on either grade.
 
-The testbench of release 1.1 derives both clocks from the core period, rounding every delay to its 1 ps grid. At 831.5 ps it runs ``core_clk`` with half periods of 416 ps (832 ps) and ``ring_clk`` with half periods of 1,666 ps (3,332 ps), starting ``ring_clk`` at 1,139 ps. The sign-off runs the testbench at each stated period, within 1% and no faster, so ``ring_clk`` is stated and timed at 3,332 ps, about 4.007 core periods. That is tighter than the chip's 4.0 ns and therefore covers it. The period of 831.5 ps is the longest up to 833 ps, in steps of 0.1 ps, at which the testbench runs each clock no faster than the constraints state it and no ring edge ever falls on a core edge. Where the two meet, the simulator decides their order. At 833 ps a ring edge meets a core edge at 184.731 ns. ``make bench-edges`` checks the grade's periods, and ``make bench-edges-bad`` shows the check failing at 833 ps.
+The ring clock is the chip's, 250 MHz in every grade, so the grade states and times ``ring_clk`` at 4,000 ps, as release 1.1 does. The testbench runs ``ring_clk`` at its own period of 4,008 ps, the 4.0 ns run 0.2% slow, at every core period, and ``core_clk`` at the period that the sign-off gives it, rounding every delay to its 1 ps grid. The core period is chosen for two properties of the testbench, and 827.3 ps is the longest period up to 833 ps, in steps of 0.1 ps, that has both:
+
+- No ring edge falls on a core edge, where the simulator would decide their order. At 827.3 ps the bench runs ``core_clk`` with half periods of 414 ps (828 ps), so its core edges fall on multiples of 414 ps, and its ring edges on 1,133 + 2,004 k ps. Since 2,004 = 4 x 414 + 348 and the greatest common divisor of 348 and 414 is 6, which does not divide 1,133, no ring edge ever meets a core edge. ``make bench-edges`` checks this by that congruence for the grade's periods, and ``make bench-edges-bad`` shows the check failing with ``core_clk`` at 832 ps, where a ring edge meets a core edge at 31.200 ns.
+- The framing run's sweep brackets the edge that sets the framing error. The run drives a one-beat chunk 1 to 8 core edges after a ring edge that takes a status read or a clear, and reads at which core edge, counted from the next ring edge, the beat was taken. With about 4.8 core edges to a ring period, that count between two ring edges is 4 or 5 from one try to the next, so the offsets that the sweep lands on depend on the period. At 831.5 ps they are -3, -1, 1, 2 and 3, and the run fails because no beat lands at 0, next to the first offset at which the read sees the error clear. It fails in the same way at every other period from 831.0 to 833.0 ps at which the edges stay apart, and passes at 827.3 ps. With the bench's earlier ring clock of 4.008 core periods the count was 4 in all but one ring period in 125, and the offsets came out consecutive at every core period.
+
+Both clocks run within 1% of their stated periods and no faster. Release 1.2 ran the grade at 831.5 ps with ``ring_clk`` stated at 3,332 ps, when the bench still tied its ring clock to the core period.

@@ -35,4 +35,7 @@ g1g2-1                 93ea4cd    routing       +1.2   0      +10.1  0        0 
 g1g2-2                 93ea4cd    routing       +1.3   0      +10.1  0        0     10,312   Speed grade 1.2 GHz: closure by class
 g1g2-3                 21e7a29    sign-off      +16.2  0      +6.0   0        0     10,312   Speed grade 1.2 GHz: closure by class
 release-1.2            7169b57    sign-off      +16.2  0      +6.0   0        0     10,312   Release 1.2
+bench-ring-clock       73ed3f1    simulation    --     --     --     --       --    --       Testbench ring clock: logs at 1.0 ns before and after
+g1g2-4                 eb12f90    routing       +32.4  0      +10.1  0        0     --       Speed grade 1.2 GHz: closure by class
+g1g2-5                 61a30dd    sign-off      +28.0  0      +5.3   0        0     10,297   Speed grade 1.2 GHz: closure by class
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================

@@ -17,20 +17,20 @@ qep,timed_endpoints,58270
 qep,wire_length_um,563541
 qep-1g2,bench_latency_cycles,21
 qep-1g2,bench_rows_per_cycle,1
-qep-1g2,cell_area_um2,10312.1
+qep-1g2,cell_area_um2,10296.8
 qep-1g2,core_area_um2,32148.9
 qep-1g2,die_area_um2,32148.9
 qep-1g2,excepted_endpoints,7012
 qep-1g2,exceptions,20
-qep-1g2,hold_slack_ns,0.005985
+qep-1g2,hold_slack_ns,0.00532
 qep-1g2,latency_spread_cycles,0
-qep-1g2,max_delays_ns,6.8315
-qep-1g2,period_ns,0.8315
-qep-1g2,power_mw,187.698
-qep-1g2,setup_slack_ns,0.016161
-qep-1g2,synth_cells,54498
+qep-1g2,max_delays_ns,6.8273
+qep-1g2,period_ns,0.8273
+qep-1g2,power_mw,188.099
+qep-1g2,setup_slack_ns,0.027964
+qep-1g2,synth_cells,54430
 qep-1g2,timed_endpoints,58658
-qep-1g2,wire_length_um,570587
+qep-1g2,wire_length_um,578340
 qep-eco1,bench_latency_cycles,21
 qep-eco1,bench_rows_per_cycle,1
 qep-eco1,cell_area_um2,10189.7

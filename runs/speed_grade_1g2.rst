@@ -1,7 +1,7 @@
 Speed grade 1.2 GHz: closure by class
 =====================================
 
-The 1.2 GHz grade lays out the function of release 1.1 afresh for a ``core_clk`` period of 831.5 ps (Mangaia-QEP specification, section Speed grade 1.2 GHz). These runs took it from the release flow at the new period to a routed layout that meets the grade's timing at the sign-off. Each was made with ``make g1g2`` in ``build/qep_1g2``, 8 threads, from the commit given in ``runs/runs.rst``.
+The 1.2 GHz grade lays out the function of release 1.1 afresh for a shorter ``core_clk`` period (Mangaia-QEP specification, section Speed grade 1.2 GHz). Runs g1g2-1 to g1g2-3 took it from the release flow at 831.5 ps, with ``ring_clk`` at 3,332 ps, to a routed layout that meets the grade's timing at the sign-off. Runs g1g2-4 and g1g2-5 rebuilt it with ``ring_clk`` at the chip's 4,000 ps, the second at 827.3 ps (section At the chip's ring clock), and g1g2-5 is the grade of release 1.3. Each was made with ``make g1g2`` in ``build/qep_1g2``, 8 threads, from the commit given in ``runs/runs.rst``.
 
 The paths of each class were timed before and after with ``make bus-plan BUS_LIST=scripts/timing_classes.tcl`` at 831.5 ps (``QEP_CORE_PERIOD_PS=831.5 QEP_RING_PERIOD_PS=3332``), at the slow corner with clocks propagated and the flow's extraction. Before is the routed release 1.0 layout (``build/qep/6_final.odb``, byte-equal to that of release-1.0) timed at the grade's period, which is also the function of release 1.1 on those paths. After is the layout of run g1g2-3.
 
@@ -107,12 +107,137 @@ Cause. From ``u_cfg.active_cfg[336]`` to ``u_dchan.lane_data[5][10]``, the lane 
 
 Fix. Synthesis at the grade's period splits the decode into ``AND2`` and ``AND3`` stages with fan-outs of 4 to 10 and a ``BUFx5`` for the 26 loads, and the worst path arrives at 935.2 ps, +64.6 ps.
 
-Own checks
-----------
+At the chip's ring clock
+------------------------
+
+Release 1.2 stated and timed ``ring_clk`` at 3,332 ps because the testbench then ran it at 4.008 core periods, and the ring-reset run failed there (above). Commit 73ed3f1 gives the bench a ring clock of its own, 4,008 ps at every core period, and the grade now states and times ``ring_clk`` at the chip's 4,000 ps in its design file, build and sign-off modes (Mangaia-QEP specification, section Speed grade 1.2 GHz). Both runs below were rebuilt from synthesis with ``make g1g2``, 8 threads.
+
+Run g1g2-4 (commit eb12f90) kept ``core_clk`` at 831.5 ps. Synthesis gave 54,604 logic cells, placement +32.2 ps, and the final stage +32.4 ps at the slow corner and +10.1 ps of hold at the fast corner. No class moved for the worse (table below). Its sign-off, stopped once the bench check had ended, passed lock, rebuilt, size, structure, design, equivalence, frozen, placement, crossings and LVS, and failed the bench check on one run::
+
+    FAIL  bench        15 of 17 items passed, 468 s
+            fail run/test=framing: BENCH FAIL cycle 6193: framing sweep did not bracket the edge that sets the error
+            fail pending/run/test=ring_reset: nothing fails under the pending row qep-1g2:bench:run/test=ring_reset: remove the row
+
+The ring-reset run passed, as G1r expects. The framing run's sweep times a status read and a clear against a one-beat chunk whose beat is driven 1 to 8 core edges after the ring edge that takes the command, and reads at which core edge, counted from the next ring edge, the beat was taken. The edge that sets the framing error lies between the last offset at which the read sees the error set and the first at which it sees it clear, and the run needs a beat at both. With the bench's ring clock at 4,008 ps and its core clock at 832 ps, a ring period holds about 4.8 core edges, so the count between the two ring edges is 4 or 5 from one try to the next, and the offsets that the sweep lands on skip. At 831.5 ps they were -3, -1, 1, 2 and 3, the read saw the error clear from 1 on, and no beat landed at 0::
+
+    beat -3 core edges after the ring edge: status read sees framing 1, clear leaves 0
+    beat -1 core edges after the ring edge: status read sees framing 1, clear leaves 0
+    beat 1 core edges after the ring edge: status read sees framing 0, clear leaves 1
+    beat 2 core edges after the ring edge: status read sees framing 0, clear leaves -
+    beat 3 core edges after the ring edge: status read sees framing 0, clear leaves 1
+
+At every offset that it reached, the read and the clear agree, so the design sets the error at one edge, as the interface requires; the run fails on its sampling only. Run from the sign-off's build of the bench, the framing run failed in the same way at 0.85 and 0.90 ns and at every core period from 831.0 to 833.0 ps, in steps of 0.1 ps, at which the bench's edges stay apart, and passed at 1.0 ns and at 827.3 ps. With the bench's earlier ring clock of 4.008 core periods, a ring period held 4 core edges in all but one ring period in 125, and the sweep's offsets came out consecutive at every core period. The bench is not changed in this work, so the grade's period is chosen so that the sweep brackets the edge: 827.3 ps is the longest period up to 833 ps at which the edges stay apart and the framing run passes, and at it all twelve runs of the bench passed on the RTL before the layout was made.
+
+Run g1g2-5 (layout of commit 36d20ca, signed off from commit 61a30dd, whose only change makes the design file follow the period) is the grade at 827.3 ps, 1.209 GHz. Synthesis gave 54,414 logic cells (7.0% SLVT), placement +38.9 ps and global route +7.8 ps, and the repair on the routed layout, with its 15 ps in hand, took the slow corner to +22.0 ps and the fast corner's hold from +6.3 ps to +10.1 ps with 70 new cells. Its sign-off with ``--record`` (``signoff run signoff/qep_1g2.toml -j 8 --record``, 43 minutes) passed every check::
+
+    PASS  bench        16 of 16 items passed, 538 s
+    PASS  gatesim      24 of 24 items passed, 1779 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  mutants      2 of 2 items passed, 1968 s
+    PASS  faults       10 of 10 items passed, 587 s
+    figures: ... cell_area_um2=10297 power_mw=188.1 period_ns=0.8273 setup_slack_ns=0.027964 hold_slack_ns=0.00532 ...
+    SIGNOFF PASS qep-1g2: 31 passed; not applicable: antenna, levels, record
+
+The ring-reset and framing runs pass on the RTL and on both netlists from all four starting states, coverage is 100% of lines and branches, and the mutant draw caught 30 of 30 (3 more proved equivalent) and 20 of 20 control mutants. The worst setup path at SS is the ``out_tready`` class, +28.0 ps, and the worst hold at FF is a register file's write-data pin, +5.3 ps (below). The first sign-off of this layout, stopped after its bench check, had run the bench at 831.5 ps, because the design file had not followed the period change (commit 61a30dd fixes that); its timing checks, which take the period from the modes, had passed.
+
+=================== ============ ============ ============
+Figure              g1g2-3       g1g2-4       g1g2-5
+=================== ============ ============ ============
+``core_clk``        831.5 ps     831.5 ps     827.3 ps
+``ring_clk``        3,332 ps     4,000 ps     4,000 ps
+logic cells         54,481       54,604       54,414
+placement           +24.7 ps     +32.2 ps     +38.9 ps
+global route        +2.7 ps      +30.1 ps     +7.8 ps
+final setup, SS     +15.6 ps     +32.4 ps     +22.0 ps
+final hold, FF      +10.1 ps     +10.1 ps     +10.1 ps
+sign-off setup, SS  +16.2 ps     --           +28.0 ps
+sign-off hold, FF   +6.0 ps      --           +5.3 ps
+hold buffers        4,090        --           3,262
+SLVT                3.2%         --           3.8%
+power               187.7 mW     --           188.1 mW
+IR drop             2.11%        --           2.11%
+=================== ============ ============ ============
+
+Sign-off figures of g1g2-3 and g1g2-5 come from their whole sign-offs with ``--record``; hold buffers and the SLVT share from the own checks on each layout. Run g1g2-4 was not signed off whole.
+
+Classes at the chip's ring clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run's classes were timed on its own layout at its own period, with the same command as above (``QEP_RING_PERIOD_PS=4000``, and ``QEP_CORE_PERIOD_PS`` at the run's period). No class moved for the worse in g1g2-4, and none misses in g1g2-5, so no class needed a new fix.
+
+======================== =========== ========= ========= =========
+Class                    Endpoints   g1g2-3    g1g2-4    g1g2-5
+                                     831.5 ps  831.5 ps  827.3 ps
+======================== =========== ========= ========= =========
+Active set to ALU        924         +26.7     +32.4     +45.8
+Multiplier first cycle   384         +38.3     +42.8     +50.4
+``out_tready``           260         +15.6     +35.8     +22.0
+Taps to output crossbar  259         +85.2     +90.9     +85.3
+Ring FIFO to shadow      876         +288.4    +331.1    +308.2
+Active set to lanes      256         +64.6     +78.9     +101.1
+======================== =========== ========= ========= =========
+
+The worst path of g1g2-5 is the ``out_tready`` class, from the pin to ``u_obuf.out_tdata[44]``: the input buffer (``BUFx2``, 36 ps), an ``INVx4`` and the load enable's ``AO21`` in SLVT, then three levels of the repair's tree (``BUFx6f`` to 8 and 29 loads, ``BUFx3`` to 7) and the register's ``AO32``, arriving at 959.0 ps against 981.0 ps. The launch counts from the mean clock arrival, 270.2 ps late at SS, and the capture clock arrives at 219.7 ps early; the 50 ps between them is the 5% OCV on the insertion delay, as G5 found. In the ALU class the active set's launch reads 266.4 ps against a capture at 222.1 ps, 44 ps later (37 ps in g1g2-3); without the 5% derates the two insertion delays are 253.7 and 233.8 ps, 20 ps apart, the active set's clock gate and branch.
+
+Hold cells in the ``out_tready`` tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In g1g2-3 the roots of the ``out_tready`` tree carried hold cells of about 42 ps at SS. ``scripts/port_cone_holds.tcl`` follows the pin's fan-out through logic to the registers and lists every hold cell on the way, with the worst hold slack at FF and setup slack at SS through it (flow's parasitics, both corners)::
+
+    g1g2-3: out_tready reaches 265 register pins through 557 cells, 16 of them hold cells
+            hold8850 HB1xp67, worst hold through it +38.7 ps to u_obuf.out_tdata[68], worst setup +15.6 ps to out_tdata[65]
+            hold8832, hold8877, hold8878, hold8879 (BUFx2) on the out_tdata branches, setup through them +16.8 to +24.7 ps
+            11 more on the control registers (skid count and slots, credit, out_tvalid)
+    g1g2-5: out_tready reaches 265 register pins through 516 cells, 3 of them hold cells
+            worst hold from out_tready +11.6 ps to u_obuf.out_tvalid, worst setup +22.0 ps to u_obuf.out_tdata[44]
+            hold7251 HB2xp67: hold through it +17.9 ps, setup +68.2 ps, to u_obuf.credit_beat
+            hold9004 BUFx4:   hold through it +30.3 ps, setup +39.2 ps, to u_obuf.skid_count[0]
+            hold9006 BUFx2:   hold through it +34.0 ps, setup +34.4 ps, to u_obuf.skid_count[0]
+
+In g1g2-5 no hold cell sits on the tree into the 256 ``out_tdata`` registers. Their shortest path, through the input buffer, the ``AO21``, one or two of the tree's buffers and the register's ``AO32``, meets hold at FF by itself (+20.3 ps at worst, ``u_obuf.out_tdata[180]``), and the three hold cells that remain sit on single control registers, each with at least 34 ps of setup left through it. In g1g2-3 the repair had built the tree from the same pin with hold cells at its branch roots, where they served the shortest path to every register below and cost each of them about 42 ps of setup. The change came with the rebuild: synthesis and repair at the new constraints built a different tree, and no setting was changed for it. The weakness is closed in g1g2-5 by that tree, not by a rule that would keep hold cells off the roots in a later build.
+
+Hold at FF: the flow and the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold to a margin of 10 ps at FF against its own extraction, and g1g2-3's sign-off read +6.0 ps. ``scripts/hold_corners.tcl`` times the fast corner of one layout in four ways, to separate the session from the parasitics and the libraries:
+
+=================================================== ========== ==========
+Fast corner of the layout, hold slack               g1g2-4     g1g2-5
+=================================================== ========== ==========
+flow's extraction, slow and fast in one session     +10.12 ps  +10.06 ps
+flow's extraction, fast corner alone                +10.12 ps  +10.06 ps
+sign-off's extraction, fast corner alone            +6.80 ps   +5.33 ps
+the same with the sign-off's copies of the Liberty  +6.80 ps   --
+=================================================== ========== ==========
+
+Neither the session (one corner or two) nor the sign-off's copies of the libraries (which drop the ``when`` conditions of the clock gates' arcs) changes the worst hold; the parasitics do. The endpoints that differ are the write-data pins of the 64x64 register files, which the flow holds at exactly its margin. For g1g2-5's worst, ``u_dchan.lane_data[1][14]`` into ``u_dchan.g_pair[0].u_lanes.u_macro/wdata_in[46]``:
+
+=========================================================== ========== ==========
+Point                                                       flow       sign-off
+=========================================================== ========== ==========
+launch clock at the register                                132.0 ps   130.8 ps
+data at the pin                                             185.5 ps   183.8 ps
+wire from ``clkbuf_macro_trunk_u_dchan_north`` to the next  22.4 ps    25.0 ps
+buffer, its slew                                            67.5 ps    75.9 ps
+capture clock at ``wclk``                                   117.4 ps   120.4 ps
+hold slack                                                  +10.06 ps  +5.33 ps
+=========================================================== ========== ==========
+
+The data arrive 1.7 ps earlier with the sign-off's parasitics, because its extraction gives the clock and data nets slightly less capacitance (the register's output net 6.5 fF against 6.7 fF). The capture clock arrives 3.0 ps later, almost all of it on one long wire of the macro clock trunk, between ``clkbuf_macro_trunk_u_dchan_north`` and ``clkbuf_macro_u_dchan_north``. In g1g2-4 the same kind of wire into the output buffer's macros, ``clknet_clkbuf_macro_trunk_u_obuf_north``, has nearly the same total resistance and capacitance in both extractions (2,772 and 2,780 Ohm, 28.3 and 28.9 fF), but the flow's extraction writes it as 60 resistor segments and the sign-off's as 15, and the coarser network puts more of the capacitance behind the resistance, so the timer's delay on the wire is 35.6 ps against 38.6 ps. Hold at FF on these pins is therefore 4 to 5 ps less at the sign-off than in the flow. The flow's margin of 10 ps leaves +5.3 ps at the sign-off on these pins. No change was made for it; a repeater halfway along each macro trunk, or a larger hold margin on the macro pins in the grade's repair, would keep more.
+
+Own checks of g1g2-5
+~~~~~~~~~~~~~~~~~~~~
+
+``make g1g2-own-checks`` on the layout of g1g2-5 passed: the floorplan, band and layer checks, the scan shift through all 16 chains (``SCAN PASS 16 chains``), the four-state checks of the RTL and of the final netlist, the SLVT share (3.8%, 2,428 cells), the port-register clocks, the bus slack, the two-instance ring test, the hold buffer table (3,262 hold buffers and cells, 260.8 um2, of which 1,607 on the ``ring_clk`` registers, against 4,090 and 1,670 in g1g2-3), the views' bad cases and equivalence of the final netlist with the patched RTL.
+
+Own checks of g1g2-3
+--------------------
 
 ``make g1g2-own-checks`` on the layout of g1g2-3 passed: the floorplan, band and layer checks, the scan shift through all 16 chains (``SCAN PASS 16 chains``), the four-state checks of the RTL and of the final netlist, the SLVT share (3.2% of 63,946 cells), the port-register clocks, the bus slack, the two-instance ring test, the hold buffer table (4,090 hold buffers and cells, 313 um2, of which 1,670 on the ``ring_clk`` registers), the views' bad cases, and equivalence of the final netlist with the patched RTL.
 
 What was not done
 -----------------
 
-No RTL change was needed, so the grade has no patch of its own and no multicycle path. No clock-tree change, no repeater setting and no adder setting of synthesis was made. Synthesis chose the adder structures at the grade's period with the release's script. The hold cells at the roots of the ``out_tready`` tree were not moved to its leaves.
+No RTL change was needed, so the grade has no patch of its own and no multicycle path. No clock-tree change, no repeater setting and no adder setting of synthesis was made. Synthesis chose the adder structures at the grade's period with the release's script. In g1g2-3 the hold cells at the roots of the ``out_tready`` tree were not moved to its leaves.
+
+For runs g1g2-4 and g1g2-5 nothing was changed but the periods: no flow setting, no RTL and no constraint other than the periods that the constraints take. The framing run's dependence on the ratio of the bench's two clocks was met by the choice of the core period, and the bench was left as it is. The hold difference between the flow and the sign-off on the register files' write-data pins was traced to its cause and left as it is.
