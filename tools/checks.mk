@@ -190,3 +190,33 @@ hold-buffers-bad:
 		then echo "hold buffers: a file that is no database passed"; exit 1; fi
 	@grep -q 'ORD-0054' $(CHECKS)/hold_buffers_bad.log
 	@echo "hold buffers: the file that is no database fails as it must"
+
+# Diagnosis of hold at the fast corner of a routed layout: the same layout
+# timed in one session with both corners or with the fast corner alone,
+# with the parasitics and Liberty files given (scripts/hold_corners.tcl)
+HOLD_DATABASE_FINAL ?= $(BUILD)/6_final.odb
+HOLD_SESSION ?= both
+HOLD_SPEF ?= $(BUILD)/6_final.spef
+HOLD_LIBERTY ?=
+HOLD_ENDPOINTS ?=
+HOLD_CORNERS_REPORT ?= $(CHECKS)/hold_corners_$(HOLD_SESSION).txt
+
+.PHONY: hold-corners port-cone-holds
+hold-corners:
+	@mkdir -p $(CHECKS)
+	@CHECK_DATABASE=$(HOLD_DATABASE_FINAL) HOLD_SESSION=$(HOLD_SESSION) HOLD_SPEF=$(HOLD_SPEF) \
+		HOLD_LIBERTY=$(HOLD_LIBERTY) HOLD_ENDPOINTS=$(HOLD_ENDPOINTS) HOLD_REPORT=$(HOLD_CORNERS_REPORT) \
+		THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+		-threads $(CHECK_THREADS) scripts/hold_corners.tcl 2>&1 | tee $(CHECKS)/hold_corners.log | $(progress)
+
+# Hold cells in the fan-out cone of one input port of a routed layout,
+# with the flow's parasitics (scripts/port_cone_holds.tcl)
+CONE_PORT ?= out_tready
+CONE_REPORT ?= $(CHECKS)/port_cone_$(CONE_PORT).txt
+
+port-cone-holds:
+	@mkdir -p $(CHECKS)
+	@CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef CONE_PORT=$(CONE_PORT) \
+		THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+		-threads $(CHECK_THREADS) scripts/port_cone_holds.tcl 2>&1 | tee $(CHECKS)/port_cone.log | $(progress)
+	@grep '^port cone: ' $(CHECKS)/port_cone.log > $(CONE_REPORT)
