@@ -217,7 +217,7 @@ Input stream                    450 ps outside the block, 347.3 ps inside
 Output stream                   500 ps outside the block, 297.3 ps inside
 Ring                            1.6 ns input and output delay
 Crossing and reset bounds       one core period (827.3 ps) for the Gray pointers, toggles and reset pins; 1,000 ps for the FIFO word and the held response
-Static IR drop                  3% per rail, 256x32 macros at 1.8 mW and 64x64 macros at 2.4 mW (the 1.0 GHz figures scaled with the clock)
+Static IR drop                  3% per rail, 256x32 macros at 1.8 mW and 64x64 macros at 2.4 mW (the 1.0 GHz figures scaled to 833 ps; 0.7% more at 827.3 ps)
 SLVT                            at most 28% of cells
 Throughput                      one row per cycle (38.7 GB/s) sustained on the testbench workload
 Latency                         column-buffer read to output-buffer write 21 cycles, the same in every configuration

@@ -177,12 +177,12 @@ Ring FIFO to shadow      876         +288.4    +331.1    +308.2
 Active set to lanes      256         +64.6     +78.9     +101.1
 ======================== =========== ========= ========= =========
 
-The worst path of g1g2-5 is the ``out_tready`` class, from the pin to ``u_obuf.out_tdata[44]``: the input buffer (``BUFx2``, 36 ps), an ``INVx4`` and the load enable's ``AO21`` in SLVT, then three levels of the repair's tree (``BUFx6f`` to 8 and 29 loads, ``BUFx3`` to 7) and the register's ``AO32``, arriving at 959.0 ps against 981.0 ps. The launch counts from the mean clock arrival, 270.2 ps late at SS, and the capture clock arrives at 219.7 ps early; the 50 ps between them is the 5% OCV on the insertion delay, as G5 found. In the ALU class the active set's launch reads 266.4 ps against a capture at 222.1 ps, 44 ps later (37 ps in g1g2-3); without the 5% derates the two insertion delays are 253.7 and 233.8 ps, 20 ps apart, the active set's clock gate and branch.
+The worst path of g1g2-5 at the flow's final stage, read with ``report_checks`` in a session of the layout tool with the flow's parasitics, is the ``out_tready`` class, from the pin to ``u_obuf.out_tdata[44]``: the input buffer (``BUFx2``, 36 ps), an ``INVx4`` and the load enable's ``AO21`` in SLVT, then three levels of the repair's tree (``BUFx6f`` to 8 and 29 loads, ``BUFx3`` to 7) and the register's ``AO32``, arriving at 959.0 ps against 981.0 ps. The launch counts from the mean clock arrival, 270.2 ps late at SS, and the capture clock arrives at 219.7 ps early; the 50 ps between them is the 5% OCV on the insertion delay, as G5 found. In the ALU class the active set's launch reads 266.4 ps against a capture at 222.1 ps, 44 ps later (37 ps in g1g2-3); without the 5% derates the two insertion delays are 253.7 and 233.8 ps, 20 ps apart, the active set's clock gate and branch.
 
 Hold cells in the ``out_tready`` tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In g1g2-3 the roots of the ``out_tready`` tree carried hold cells of about 42 ps at SS. ``scripts/port_cone_holds.tcl`` follows the pin's fan-out through logic to the registers and lists every hold cell on the way, with the worst hold slack at FF and setup slack at SS through it (flow's parasitics, both corners)::
+In g1g2-3 the roots of the ``out_tready`` tree carried hold cells of about 42 ps at SS. ``make port-cone-holds`` (``scripts/port_cone_holds.tcl``, with ``BUILD`` and the periods of each run) follows the pin's fan-out through logic to the registers and lists every hold cell on the way, with the worst hold slack at FF and setup slack at SS through it (flow's parasitics, both corners)::
 
     g1g2-3: out_tready reaches 265 register pins through 557 cells, 16 of them hold cells
             hold8850 HB1xp67, worst hold through it +38.7 ps to u_obuf.out_tdata[68], worst setup +15.6 ps to out_tdata[65]
@@ -199,7 +199,7 @@ In g1g2-5 no hold cell sits on the tree into the 256 ``out_tdata`` registers. Th
 Hold at FF: the flow and the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs hold to a margin of 10 ps at FF against its own extraction, and g1g2-3's sign-off read +6.0 ps. ``scripts/hold_corners.tcl`` times the fast corner of one layout in four ways, to separate the session from the parasitics and the libraries:
+The flow repairs hold to a margin of 10 ps at FF against its own extraction, and g1g2-3's sign-off read +6.0 ps. ``make hold-corners`` (``scripts/hold_corners.tcl``) times the fast corner of one layout in the ways of the table below, set by ``HOLD_SESSION``, ``HOLD_SPEF`` (the flow's ``6_final.spef`` or the sign-off's ``parasitics/FF.spef``) and ``HOLD_LIBERTY`` (a list of the sign-off's copies), to separate the session from the parasitics and the libraries, and with ``HOLD_ENDPOINTS`` it reports the full path to each endpoint listed:
 
 =================================================== ========== ==========
 Fast corner of the layout, hold slack               g1g2-4     g1g2-5
