@@ -59,7 +59,8 @@ final-picture: $(BUILD)/6_final.png
 # Settings that the stages take from the environment, empty for the
 # releases and set by a speed grade, kept in a file whose content the
 # stamps below include
-FLOW_SETTING_NAMES := QEP_CORE_PERIOD_PS QEP_RING_PERIOD_PS QEP_ECO_SETUP_MARGIN
+FLOW_SETTING_NAMES := QEP_CORE_PERIOD_PS QEP_RING_PERIOD_PS QEP_ECO_SETUP_MARGIN QEP_OUTLINE QEP_FLOORPLAN \
+	QEP_SPARES QEP_MACRO_HOLD_MARGIN
 FLOW_SETTINGS := $(BUILD)/flow_settings.txt
 
 .PHONY: flow-settings
@@ -95,7 +96,8 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	@$(call run_layout,floorplan)
 
 # global placement and scan stitching, where CI stops
-$(STAMPS)/gpl.md5: $(FLOW_SETTINGS) $(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES)
+$(STAMPS)/gpl.md5: $(FLOW_SETTINGS) $(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl \
+		flow/spares.tcl $(SDC_FILES)
 	$(stamp)
 
 $(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl.md5
@@ -377,6 +379,79 @@ g1g2-own-checks: $(G1G2)/design.json
 		--chains $(G1G2)/4_cts_scan_chains.txt
 	$(MAKE) --no-print-directory $(G1G2_SETTINGS) $(G1G2_VIEWS) own-checks
 
+# Derivative B: the release 1.1 sources, rtl/ with the row counts patch,
+# laid out afresh at 1.0 GHz in a 1.25:1 outline of the release's area,
+# 200.448 um by 160.38 um, with spare cells (Mangaia-QEP specification,
+# section Derivative B). Every setting that only B takes is switched on
+# here, so that the releases and the grade build as before.
+QEP_B := build/qep_b
+QEP_B_STAMPS := $(QEP_B)/b_stamps
+QEP_B_SOURCES := $(QEP_B)/src
+qep_b_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(QEP_B)/design.json"))["files"]))')
+
+# B's outline, macro and pin plan, spare cells, and the hold margin that
+# its macro pins take in repair
+QEP_B_SWITCHES ?= QEP_OUTLINE="200.448 160.380" QEP_FLOORPLAN=b QEP_SPARES=1 QEP_MACRO_HOLD_MARGIN=8
+QEP_B_SETTINGS = BUILD=$(QEP_B) RTL_FILES="$(qep_b_rtl_files)" $(QEP_B_SWITCHES)
+
+.PHONY: b b-sources b-gpl b-place b-cts b-groute b-route b-picture b-gpl-picture b-equivalence-gpl b-early \
+	b-views b-views-copy b-own-checks
+
+b-sources: $(QEP_B)/design.json
+
+# patched copy of the sources, made as for ECO 1
+$(QEP_B_STAMPS)/sources.md5: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv) design.json scripts/eco_design.py
+	$(stamp)
+
+$(QEP_B)/design.json: $(QEP_B_STAMPS)/sources.md5
+	@rm -rf $(QEP_B_SOURCES) && mkdir -p $(QEP_B_SOURCES)
+	@cp -r rtl tb design.json $(QEP_B_SOURCES)/
+	@patch -s -p1 -d $(QEP_B_SOURCES) < $(ECO_PATCH)
+	@echo "derivative b: $(ECO_PATCH) applied to a copy in $(QEP_B_SOURCES)"
+	@python3 scripts/eco_design.py --sources $(QEP_B_SOURCES) --out $@
+	@$(qep_b_faults)
+
+# The planted faults of release 1.0 and of ECO 1, pointed at B's copy of
+# the sources, each tried on it before the sign-off plants it
+QEP_B_FAULTS := $(QEP_B)/faults
+define qep_b_faults
+rm -rf $(QEP_B_FAULTS) && mkdir -p $(QEP_B_FAULTS)
+for fault in signoff/faults/*.patch; do \
+	sed -E 's#^(---|\+\+\+) ([ab])/(build/eco1/src/)?rtl/#\1 \2/$(QEP_B_SOURCES)/rtl/#' $$fault \
+		> $(QEP_B_FAULTS)/$$(basename $$fault); \
+	if ! grep -q '^+++ b/$(QEP_B_SOURCES)/rtl/' $(QEP_B_FAULTS)/$$(basename $$fault) \
+		|| grep -E '^(---|\+\+\+) ' $(QEP_B_FAULTS)/$$(basename $$fault) | grep -vq '$(QEP_B_SOURCES)/rtl/'; then \
+		echo "derivative b: FAIL $$fault names a file outside the sources"; exit 1; fi; \
+	patch -s -p4 --dry-run -d $(QEP_B_SOURCES) < $(QEP_B_FAULTS)/$$(basename $$fault) \
+		|| { echo "derivative b: FAIL $$fault does not apply to B's sources"; exit 1; }; \
+done
+echo "derivative b: $$(ls $(QEP_B_FAULTS) | wc -l) planted faults apply to B's sources"
+endef
+
+# B to GDS, and its stages for CI and for closure. Reach B's folder
+# through these targets, which give its settings.
+b: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) gds
+
+b-gpl b-place b-cts b-groute b-route: b-%: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $*
+
+b-picture: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) final-picture
+
+# picture of B's global placement, for judging an arrangement
+b-gpl-picture: $(QEP_B)/3_1_gpl.def scripts/picture.tcl
+	@PICTURE_DEF=$< PICTURE=$(QEP_B)/3_1_gpl.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash \
+		scripts/picture.tcl 2>&1 | tee $(QEP_B)/gpl_picture.log | sed -n '/^picture: /p'
+
+# equivalence of B's stitched netlist of global placement, spares included
+b-equivalence-gpl: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) equivalence
+
+# the sign-off's early check of B's constraints and taps on its placement
+b-early: b-gpl
+	signoff run signoff/qep_b.toml --early $(QEP_B)/3_1_gpl.def --out build/signoff/qep-b-early -j $(SIGNOFF_JOBS)
+
 # GDS from the routed DEF with the cells' own layouts. The SRAM abstracts
 # have no layout, so they stay empty cells.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -488,7 +563,7 @@ ci:
 	bash scripts/run_ci.sh
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G1G2)
+	rm -rf $(BUILD) $(ECO) $(G1G2) $(QEP_B)
 
 # hand-off views
 

@@ -42,6 +42,11 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area
 # is a whole number of rows and the width a whole number of sites.
 # The outline is frozen at RTL freeze from the measured area of commit d363adc.
 set frozen_outline {283.500 113.400}
+
+# Derivative B takes its own outline of the same area at 1.25:1
+if {[info exists ::env(QEP_OUTLINE)] && $::env(QEP_OUTLINE) ne ""} {
+  set frozen_outline $::env(QEP_OUTLINE)
+}
 set row_height 0.270
 set site_width 0.054
 if {[llength $frozen_outline]} {

@@ -20,6 +20,25 @@ set dbu [$block getDbUnitsPerMicron]
 set carry_stages 16
 set grid_west 115.0
 set grid_east 225.0
+
+# Derivative B's grid starts in the band between the column buffer's sets,
+# beside the row register, and ends at the output region
+set plan [expr {[info exists ::env(QEP_FLOORPLAN)] ? $::env(QEP_FLOORPLAN) : ""}]
+if {$plan eq "b"} {
+  set buffer_box {}
+  set entry_west [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match u_cbuf.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend buffer_box [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+    }
+    if {[string match u_obuf.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      set entry_west [expr {min($entry_west, double([$box xMin]) / $dbu)}]
+    }
+  }
+  set grid_west [expr {([tcl::mathfunc::min {*}$buffer_box] + [tcl::mathfunc::max {*}$buffer_box]) / 2}]
+  set grid_east [expr {$entry_west - 11.0}]
+}
 set slice [expr {($grid_east - $grid_west) / $carry_stages}]
 set stage_cells {}
 foreach inst [$block getInsts] {
@@ -55,6 +74,9 @@ global_placement -timing_driven -density 0.60
 foreach {region group} $regions {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
+}
+if {[info exists ::env(QEP_SPARES)] && $::env(QEP_SPARES) ne ""} {
+  source flow/spares.tcl
 }
 source flow/scan_stitch.tcl
 check_constraints

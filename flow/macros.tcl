@@ -69,6 +69,16 @@ foreach entry [unit_macros u_cbuf fakeram7_256x32] {
 set ram_width [expr {double([[[lindex [dict get $sets 0] 0] getMaster] getWidth]) / $dbu}]
 set banks [llength [dict get $sets 0]]
 set buffer_channel [expr {($buffer_east - $buffer_west - $banks * $ram_width) / ($banks / 2)}]
+
+# Derivative B fits three macro groups along its 200 um north edge, so its
+# column buffer keeps only the channels that the pins and their hold and
+# drive buffers need: two halos and two strips of pin room
+set plan [expr {[info exists ::env(QEP_FLOORPLAN)] ? $::env(QEP_FLOORPLAN) : ""}]
+if {$plan eq "b"} {
+  set buffer_west 8.0
+  set buffer_channel 7.0
+  set buffer_east [expr {$buffer_west + $banks * $ram_width + $banks / 2 * $buffer_channel}]
+}
 place_pairs [dict get $sets 0] $buffer_west $buffer_channel north
 place_pairs [dict get $sets 1] $buffer_west $buffer_channel south
 puts [format "macros: column buffer in x = %.1f to %.1f um, channels of %.2f um" \
@@ -90,7 +100,15 @@ puts [format "macros: output buffer in x = %.1f to %.1f um" $entry_west $core_wi
 set lane_channel 8.0
 set lanes [lmap entry [unit_macros u_dchan fakeregfile_64x64] {lindex $entry 1}]
 set lane_block [expr {[llength $lanes] * $rf_width + [llength $lanes] / 2 * $lane_channel}]
+if {$plan eq "b"} {
+  set lane_channel 7.0
+  set lane_block [expr {[llength $lanes] * $rf_width + [llength $lanes] / 2 * $lane_channel}]
+}
 set lane_west [expr {($buffer_east + $entry_west) / 2 - $lane_block / 2}]
+if {$lane_west < $buffer_east || $lane_west + $lane_block > $entry_west} {
+  error [format "macros: delay channels of %.2f um do not fit between %.2f and %.2f um" $lane_block \
+    $buffer_east $entry_west]
+}
 place_pairs $lanes $lane_west $lane_channel north
 puts [format "macros: delay channels in x = %.1f to %.1f um" $lane_west [expr {$lane_west + $lane_block}]]
 

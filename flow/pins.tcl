@@ -58,6 +58,21 @@ set test_west [concat $scan_in {scan_en scan_mode core_rst_n}]
 set test_east [concat {ring_clk ring_rst_n} $scan_out]
 set test_pitch 0.96
 set middle [expr {$die_width / 2}]
+
+# Derivative B keeps the same order east of its south macros, with the
+# group centred on the free stretch of edge from the macros' halo
+if {[info exists ::env(QEP_FLOORPLAN)] && $::env(QEP_FLOORPLAN) eq "b"} {
+  set south_span [expr {$test_pitch * ([llength $test_west] + [llength $test_east] + 4.5) + 0.48 * 66}]
+  set south_free 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$die yMin]} {
+      set south_free [expr {max($south_free, double([[$inst getBBox] xMax]) / $dbu + $macro_halo)}]
+    }
+  }
+  set test_width [expr {$test_pitch * ([llength $test_west] + 0.5)}]
+  set middle [expr {$south_free + ($die_width - $south_free - $south_span) / 2 + $test_width}]
+  set middle [expr {round($middle / $test_pitch) * $test_pitch}]
+}
 place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 spread $test_west south [expr {$middle - $test_pitch * ([llength $test_west] + 0.5)}] [expr {$middle - $test_pitch / 2}] {M5}
 spread $test_east south [expr {$middle + $test_pitch / 2}] [expr {$middle + $test_pitch * ([llength $test_east] + 0.5)}] {M5}

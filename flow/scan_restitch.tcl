@@ -21,7 +21,7 @@ proc chain_flops {net} {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
           set next $inst
           break
         }

@@ -35,7 +35,7 @@ foreach clock {core_clk ring_clk} {
 # Sort the flops of each clock, with their centres
 set flops {core_clk {} ring_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {![dict exists $domains $inst]} {
