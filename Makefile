@@ -448,6 +448,16 @@ b-gpl-picture: $(QEP_B)/3_1_gpl.def scripts/picture.tcl
 b-equivalence-gpl: $(QEP_B)/design.json
 	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) equivalence
 
+# hand-off views of B, named after their own run
+VIEWS_RUN_B ?= b-3
+QEP_B_VIEWS = VIEWS_DIR=$(QEP_B)/views VIEWS_RUN=$(VIEWS_RUN_B) VIEWS_COMMITTED=views/b
+
+b-views: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $(QEP_B_VIEWS) views
+
+b-views-copy: $(QEP_B)/design.json
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $(QEP_B_VIEWS) views-copy
+
 # the sign-off's early check of B's constraints and taps on its placement
 b-early: b-gpl
 	signoff run signoff/qep_b.toml --early $(QEP_B)/3_1_gpl.def --out build/signoff/qep-b-early -j $(SIGNOFF_JOBS)

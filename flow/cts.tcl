@@ -210,6 +210,7 @@ foreach port {core_rst_n ring_rst_n} {
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+hold_margin_at_macros
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, with margin for routing

@@ -25,6 +25,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 read_db $input
 set ::clock_tree_built 1
 read_constraints $sdc
+hold_margin_at_macros
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 puts "eco: $mode mode on $input"

@@ -46,7 +46,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 straps every 2.7 um give each macro's M4 pins twice the V4 and V5
 # cuts that a 5.4 um pitch gave, which left 12 mV inside the delay-channel
 # macros (run signoff-2).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+set m5_offset 0.3
+
+# At derivative B's width that offset puts a pair of M5 straps 0.04 um
+# from the east edge, where their vias meet the M4 and M6 pins (run b-2).
+# Centre the straps instead, so that both edges keep over a micron.
+if {[info exists ::env(QEP_FLOORPLAN)] && $::env(QEP_FLOORPLAN) eq "b"} {
+  set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set pair [expr {2 * 0.12 + 0.072}]
+  set m5_offset [expr {($width - floor(($width - $pair - 2.0) / 2.7) * 2.7 - $pair) / 2}]
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 for {set pair 0} {$pair < $m7_pairs} {incr pair} {
   set offset [expr {$m7_offset + $pair * ($pair_span + $m7_spacing)}]

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 if {$step eq "global"} {
   read_db $build/4_cts.odb
   read_constraints $::env(SDC_FUNC)
+  hold_margin_at_macros
 
   # Route on M2 to M7, clocks on M4 and up. M1 holds the cell pins and
   # rails, M8 and M9 the power mesh, and the M7 bands are routing

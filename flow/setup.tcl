@@ -53,6 +53,25 @@ proc repair_hold {margin} {
   set_dont_use $::hold_cells
 }
 
+# Derivative B's macro clock trunks are long, and the sign-off's extraction
+# gives their wires more delay than the flow's, which takes hold slack from
+# the macros' data pins. Repair those pins to a wider margin there: the
+# constraints' 8 ps of hold uncertainty plus this setting, on the macros'
+# clock pins. The releases and the grade leave it unset.
+proc hold_margin_at_macros {} {
+  if {![info exists ::env(QEP_MACRO_HOLD_MARGIN)] || $::env(QEP_MACRO_HOLD_MARGIN) eq ""} {
+    return
+  }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
+      lappend pins $pin
+    }
+  }
+  set_clock_uncertainty -hold [expr {8.0 + $::env(QEP_MACRO_HOLD_MARGIN)}] $pins
+  puts "setup: [llength $pins] macro clock pins repaired to $::env(QEP_MACRO_HOLD_MARGIN) ps more hold margin"
+}
+
 # Settings of the layout tool beyond OpenROAD's
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
