@@ -7,6 +7,8 @@ Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1,
 
 Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix.
 
+Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specification, section Derivative B), which lays out the function of release 1.1 afresh at 1.0 GHz in an outline of 1.25:1, for a chip that stacks two instances in a column.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -151,3 +153,33 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
      - high
      - The ring clock is the chip's 250 MHz in every grade. The bench runs ``ring_clk`` at its own 4.008 ns whatever ``+period_ns`` says, which leaves every run at ``+period_ns=1`` as it was. The grade states and times ``ring_clk`` at 4,000 ps in its design file, build and sign-off modes, and is laid out again at that. At 831.5 ps the bench's edges stay apart, but its framing run then fails: its sweep lands beats at -3, -1, 1, 2 and 3 core edges from a ring edge and never at 0, because with the ring clock at its own period the count of core edges between two ring edges changes from one try to the next. ``core_clk`` is therefore 827.3 ps, the longest period up to 833 ps at which the edges stay apart (core edges on multiples of 414 ps, ring edges on 1,133 + 2,004 k ps) and the framing sweep brackets the edge that sets the error (Mangaia-QEP specification, section Speed grade 1.2 GHz).
      - the ring-reset run and every other bench run at the grade's clocks in the grade's sign-off of run g1g2-5 and of run ``release-1.3``; the release 1.0 and ECO 1 bench logs at 1.0 ns compared before and after the bench change (run bench-ring-clock); ``make bench-edges``, and ``make bench-edges-bad`` failing with ``core_clk`` at 832 ps; the framing run at 831.5 ps in the sign-off of run g1g2-4, which fails
+   * - B1
+     - Placed alike in the column, the upper instance's south pins face the north edge of the lower instance, which is macros from x = 8 to 200.4 um, while the lower instance's south pins face the other way. The ring hop between the two then runs round the lower instance, some 160 um, and each instance needs a wiring channel of its own for its clocks, resets and scan.
+     - high
+     - The lower instance is mirrored top to bottom, so that both south edges face one channel. B's integration notes derive the channel's height (Integration notes, derivative B, section Two instances in the column).
+     - B's integration notes; the two-instance ring test (``make ring-pair``)
+   * - B2
+     - About 50 spare scan flops with tied clocks, once taken into the chains, never shift, and the shift simulation fails. With their clocks on the tree instead, the stitch rewires the spares' scan pins.
+     - high
+     - Spare flops take their clock from a nearby ``core_clk`` leaf, with data, scan input and scan enable tied. The stitch and the restitch skip them by name, and the scan check and the shift simulation list them apart.
+     - the scan shift simulation and the own scan check on B's layout, in B's own checks of run b-final and of run ``release-1.4``
+   * - B3
+     - Tied gates have constant outputs, and spare flops are registers that neither the RTL nor the synthesized netlist holds, so the structure and equivalence checks may refuse them. About 60 um2 of spares also move the utilization at the floorplan from 52.0% to about 52.2%.
+     - medium
+     - The first layout with spares goes through the sign-off's structure check, both equivalence checks and the shift simulation before the flow goes on, and no check is weakened. The specification states the utilization with and without the spares.
+     - run b-1 (the sign-off's ``structure``, ``equiv`` and ``rtl`` checks on the first layout with spares); CI's equivalence step for B
+   * - B4
+     - B is a fresh layout. On the 1.2 GHz grade's first fresh layout, setup repair removed 11 of the 16 scan output buffers, and a pair of inverters left chain 11 with 54 of its 899 flops (run g1g2-1).
+     - medium
+     - B takes both of the grade's restitch fixes. They are in the restitch shared by every layout, which the release layouts never trigger.
+     - the scan shift simulation on B's layout, with every chain whole at its length, in B's own checks of run b-final and of run ``release-1.4``
+   * - B5
+     - The tap bus grows with the height. With the delay channels against one edge of a grid 160 um tall, the worst span from a tap register to an operand register grows from about 170 um to about 205 um, and neither the tap bus nor the lane source bus can take a station, because a lane's lag of five cycles has no cycle to spare.
+     - medium
+     - The delay-channel macros are placed by that span, judged at global placement. B's bus plan gives every bus that spans more than a third of B's width or height, with its routed slack.
+     - B's bus plan; B's sign-off of run b-final and of run ``release-1.4``
+   * - B6
+     - The release's band of 83 tracks every 246 tracks fits 13 times into B's 3,132 M7 tracks (34.5%). A script that keeps the release's count or spacing without checking the share can give 12 bands (31.8%).
+     - low
+     - The bands are placed from B's own track grid, 13 bands of 81 tracks every 240 (33.6%), and the own band check holds the share at a third or more.
+     - the own band and layer check on B's layout, in B's own checks of run b-final and of run ``release-1.4``

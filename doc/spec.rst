@@ -231,3 +231,113 @@ The ring clock is the chip's, 250 MHz in every grade, so the grade states and ti
 - The framing run's sweep brackets the edge that sets the framing error. The run drives a one-beat chunk 1 to 8 core edges after a ring edge that takes a status read or a clear, and reads at which core edge, counted from the next ring edge, the beat was taken. With about 4.8 core edges to a ring period, that count between two ring edges is 4 or 5 from one try to the next, so the offsets that the sweep lands on depend on the period. At 831.5 ps they are -3, -1, 1, 2 and 3, and the run fails because no beat lands at 0, next to the first offset at which the read sees the error clear. It fails in the same way at every other period from 831.0 to 833.0 ps at which the edges stay apart, and passes at 827.3 ps. With the bench's earlier ring clock of 4.008 core periods the count was 4 in all but one ring period in 125, and the offsets came out consecutive at every core period.
 
 Both clocks run within 1% of their stated periods and no faster. Release 1.2 ran the grade at 831.5 ps with ``ring_clk`` stated at 3,332 ps, when the bench still tied its ring clock to the core period.
+
+Derivative B
+------------
+
+Derivative B is the function of release 1.1, the RTL of release 1.0 with the row counts (Mangaia-QEP interface, section Row counts), laid out afresh at 1.0 GHz for a smaller chip of the storage processor. That chip stacks two instances in a column 201 um wide beside its page cache. The lower instance is mirrored top to bottom, so that the south edges of both face one channel between the blocks, which carries the ring hop, the clocks, the resets and scan. The ports, the pin edges and the pin order are those of release 1.1, so the neighbouring units connect as before, and the sign-off holds them to the release 1.1 layout. The pins are spread over the longer west and east edges, and the block works in either orientation. The outline, the places of the pins along the edges, the floorplan, the cells, the wires and the clock tree are B's own. Releases 1.0 and 1.1 and the 1.2 GHz grade are not changed by it, and their layouts stay byte-equal.
+
+Targets of B
+^^^^^^^^^^^^
+
+=============================== =====================================================================
+Item                            Target
+=============================== =====================================================================
+``core_clk``                    1.0 ns at SS, 0.63 V, 100 C, 5% OCV, with 30 ps setup uncertainty
+Hold                            0 ps or more at SS and FF with 8 ps uncertainty, and +8 ps or more at FF in the sign-off
+``ring_clk``                    4.0 ns with 120 ps uncertainty
+Modes                           ``func``, and ``shift`` with both clocks at 10 ns
+Port budgets                    450 ps (input stream), 500 ps (output stream) and 1,600 ps (ring) outside the block
+Outline                         200.448 um by 160.38 um, 3,712 sites of 0.054 um by 594 rows of 0.27 um, at most 201 um wide
+Die area                        32,148 um2, within the locked 32,140 to 32,160 um2
+Utilization at the floorplan    52% for the design, stated with and without the spare cells
+Pins                            the edges and order of release 1.1
+Routing                         M1 to M7 with a third or more of the M7 tracks free in full-height bands, M8 and M9 for power
+SLVT                            at most 28% of cells
+Static IR drop                  3% per rail, 256x32 macros at 1.5 mW and 64x64 macros at 2.0 mW
+Throughput                      one row per cycle
+Latency                         21 cycles from the column-buffer read to the output-buffer write, in every configuration
+Spare cells                     about 1% of the logic cells, in groups on a grid over the logic area
+Active set clock                within 10 ps of the registers that the active set drives
+=============================== =====================================================================
+
+The block allows 24 cycles of latency, and B keeps 21 so that a compiled query runs unchanged on every product.
+
+Outline
+^^^^^^^
+
+B keeps the area of release 1.1 and takes the proportions that the column allows:
+
+============================== ====================================================================
+Quantity                       Derivation
+============================== ====================================================================
+Area                           that of release 1.1, 283.5 x 113.4 = 32,149 um2
+Height                         at 1.25:1, sqrt(32,149 / 1.25) = 160.37 um, so 594 rows of 0.27 um = 160.38 um
+Width                          32,149 / 160.38 = 200.45 um, so 3,712 sites of 0.054 um = 200.448 um
+Die area                       200.448 x 160.38 = 32,148 um2, aspect 1.2498
+Room in the column             201 - 200.448 = 0.552 um
+Band between the macro rows    160.38 - 2 x 42 = 76.38 um, against 29.4 um in release 1.0
+Macros along the north edge    16 columns of 8.36 um (8 column-buffer, 4 delay-channel, 4 output-buffer) = 133.8 um, with their channels
+============================== ====================================================================
+
+Release 1.0's regions along x (column buffer 105 um, grid 110 um, output 48 um) do not fit into 200 um. B therefore puts the delay channels and the output buffer beside the column buffer on the north edge, and the grid in the band, which is now 76.38 um tall, and in the east below the macros.
+
+The scan netlist of B, with the row counts, measured 9,320 um2 of cells and 7,491 um2 of macros at the floorplan of run b-1, which is 52.3% of the outline. With the 75.2 um2 of spare cells it is 52.5%.
+
+Region plan
+^^^^^^^^^^^
+
+The table gives the regions as built in run b-2.
+
+======================== ==========================================================================================
+Region (x, um)           Contents
+======================== ==========================================================================================
+0 to 8.0                 input channel: the 259 input pins over the whole west edge on M4 and M6, about 0.62 um apart
+8.0 to 102.9             column buffer: set A against the north edge, set B against the south edge, banks in mirrored pairs that face 7.0 um channels; input register, rotator and row register in the band between the sets (y = 42 to 118.4)
+55.4 to 142.0            row carry in 16 placement slices of 5.41 um, in the band from beside the row register eastwards
+east of 102.9            grid: from the band's east half it fills the full height east of the column buffer
+104.2 to 151.7, north    delay channels as two facing pairs with 7.0 um channels, tap and lane registers beside their pins
+153.0 to 200.4           output crossbar and credit logic; the four output-buffer macros as two facing pairs against the north edge with a 7.0 um channel; the 261 output pins on the east edge below them (y = 0 to 131.3), about 0.50 um apart, on M4 and M6
+117.1 to 187.9, south    the 104 south pins on M5 in the order of release 1.1, centred on the free stretch of edge east of the column buffer
+======================== ==========================================================================================
+
+The north edge is therefore macros from x = 8.0 to 200.4 um. The delay channels cannot stand against the south edge, because the south pins take the edge east of the column buffer's south set. A 7.0 um channel holds the halos of its two macros (1.08 um each), two strips of 2.0 um that placement keeps free for hold and drive buffers, and 0.84 um for access to the pins. The macros keep the rules of the releases: flush with the north or south edge, never turned, with halos of 1.08 um, on the M4 grid, and only M5, M6 and M7 pass over them.
+
+On the south edge, ``scan_in``, ``scan_en``, ``scan_mode`` and ``core_rst_n`` lie west of ``core_clk``, which is at x = 135.372 um, and ``ring_clk``, ``ring_rst_n`` and ``scan_out`` east of it, 0.96 um apart. The ring pins follow further east, 0.48 um apart.
+
+The M7 bands are placed from B's own track grid: 13 bands of 81 tracks every 240 tracks, 1,053 of the 3,132 tracks (33.6%). The release's band of 83 tracks every 246 would fit 13 times into B's width (34.5%), and 12 bands would give 31.8%, less than a third.
+
+The supply grid up to M9 is that of the releases: M5 straps every 2.7 um, M6 straps every 5.4 um, three pairs of M7 straps between each two bands every 15.36 um, and the mesh on M8 and M9. B's M5 straps are centred on its width, at an offset of 1.518 um. The releases' offset of 0.3 um put a pair of straps 0.04 um from B's east edge, where their vias met the M4 and M6 shapes of the east pins, and run b-2 stopped in detailed routing with 17 spacing violations there.
+
+Clock plan of B
+^^^^^^^^^^^^^^^
+
+``core_clk`` and ``ring_clk`` enter on the south edge, and each feeds a buffer tree of its own. As in the releases (Clock plan, section Macro clocks), the 32 macro clock pins are taken off the register tree and get a small tree of their own, with a buffer beside each macro, a group buffer at the centre of each group, and a trunk buffer beside the clock pin with delay buffers, so that the macros lead the registers by 40 to about 60 ps for their input hold of 50 ps.
+
+B's macro trunks run from the clock pin on the south edge to the north edge, about 130 um. The sign-off's extraction gives long trunk wires more delay than the flow's, and in the 1.2 GHz grade this took 4 to 5 ps of hold from the write-data pins of the register files (run record Speed grade 1.2 GHz: closure by class, section Hold at FF: the flow and the sign-off). B therefore repairs hold at the macros' data pins to a wider margin. The setting ``QEP_MACRO_HOLD_MARGIN`` (8 ps) is added to the 8 ps of hold uncertainty on the macro clock pins in the repair stages only, so that hold at FF in the sign-off, which times with the constraints' 8 ps, comes out at +8 ps or more.
+
+The active configuration registers sit behind their own clock gate (``u_cfg.u_active_gate``). In the release and the grade they were clocked about 20 ps after the registers they drive. On B's first clock tree, at the clock tree stage of run b-2 (slow corner, late), the 875 active registers launch at 269.6 to 289.7 ps and their 3,803 capture registers take the edge at 268.1 to 291.4 ps, a mean skew of -1.1 ps over 3,830 paths, from -17.9 to +19.8 ps. The branch of the active set must come within 10 ps of the registers it drives.
+
+Scan is that of the releases: 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, stitched after global placement and ordered again by clock leaf once the tree is built. The restitch carries the 1.2 GHz grade's two fixes. It follows the inverter pairs that repair puts into a chain, and it puts back a scan output buffer that repair removed. Both are in the restitch shared by every layout, and the release layouts never trigger them.
+
+Spare cells
+^^^^^^^^^^^
+
+Sixty groups of spare cells stand on a 17.25 um grid over the logic area, the band and the east included. A grid point whose group would fall inside a macro, its halo or within 3 um of them is skipped. Each group is one row of eleven cells:
+
+======================================================================================================== ==========================================================================
+Cells, west to east                                                                                      Connections
+======================================================================================================== ==========================================================================
+``TIELOx1``                                                                                              its output drives every input of the group
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``XOR2x1`` inputs low from the tie cell, output open
+``SDFHx1``                                                                                               clock from ``core_clk``, data, scan input and scan enable low, output open
+======================================================================================================== ==========================================================================
+
+That is 600 spare gates and flops, 1.1% of the 52,841 logic cells that synthesis gives B, in 75.2 um2 (run b-1). The gates and the tie cells are marked dont-touch, so that no repair removes or sizes them. The flops are left unmarked, because a marked flop stops the tree builder. They take ``core_clk`` as any register does, so the tree gives each a nearby leaf, and they are kept out of the scan chains, because the stitch and the restitch skip them by name. The spares are placed after global placement and before the scan stitch.
+
+The first layout with spares, run b-1 at global placement, passed the sign-off's ``structure``, ``equiv`` and ``rtl`` checks (6 of 6, 6 of 6 and 7 of 7 items, with 414 of 43,576 compare points resting on random cycles), the equivalence check of the stitched netlist with the RTL, and the scan shift simulation of the 16 chains before the flow went on, and B's sign-off configuration needed no allowance for them.
+
+Two instances in the column
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The upper instance stands in its normal orientation and the lower one is mirrored top to bottom (DEF orientation ``FS``), so that both south edges face one channel. The channel carries the ring hop from one instance's ``ring_out`` pins to the other's ``ring_in`` pins, 33 wires, and the clocks, resets and scan of both instances, 104 south pins each. Mirroring top to bottom keeps every x, so the two instances' south pins face each other, and their M7 bands and M9 supply straps line up. The lower instance's stream pins stay on their edges, with their bit order reversed from top to bottom. Integration notes, derivative B, section Two instances in the column, derives the channel's height from the pins and the chip's wiring.
