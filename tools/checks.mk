@@ -220,3 +220,14 @@ port-cone-holds:
 		THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
 		-threads $(CHECK_THREADS) scripts/port_cone_holds.tcl 2>&1 | tee $(CHECKS)/port_cone.log | $(progress)
 	@grep '^port cone: ' $(CHECKS)/port_cone.log > $(CONE_REPORT)
+
+# Clock skew between the active configuration registers and the registers
+# they drive, on a layout with its parasitics (scripts/active_set_skew.tcl)
+SKEW_DATABASE ?= $(BUILD)/6_final.odb
+SKEW_SPEF ?= $(BUILD)/6_final.spef
+
+.PHONY: active-set-skew
+active-set-skew:
+	@mkdir -p $(CHECKS)
+	@SKEW_DATABASE=$(SKEW_DATABASE) SKEW_SPEF=$(SKEW_SPEF) timeout $(CHECK_TIMEOUT) $(LAYOUT) -exit -no_init -no_splash \
+		-threads $(CHECK_THREADS) scripts/active_set_skew.tcl 2>&1 | tee $(CHECKS)/active_set_skew.log | grep '^active set'
