@@ -490,10 +490,11 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 is built and signed off first, then ECO 1 on its routed
-# layout, and then the 1.2 GHz grade. The three layouts are held to the
-# hashes of their releases once all are built, and the grade is signed
-# off last. Every sign-off and every set of own checks runs, and the first
-# failure decides the exit code. Each level's views name their own run.
+# layout, then the 1.2 GHz grade and derivative B. The three released
+# layouts are held to the hashes of their releases once all are built, and
+# the grade and B are signed off last. Every sign-off and every set of own
+# checks runs, and the first failure decides the exit code. Each level's
+# views name their own run.
 VIEWS_RUN_ECO1 ?= release-1.1
 
 signoff:
@@ -505,14 +506,17 @@ signoff:
 	signoff run signoff/qep_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); eco=$$?; \
 	$(MAKE) eco1-own-checks; eco_checks=$$?; \
 	$(MAKE) g1g2 g1g2-views; grade_build=$$?; \
+	$(MAKE) b b-views; b_build=$$?; \
 	$(MAKE) check-released-layouts check-released-layouts-bad; layouts=$$?; \
 	signoff run signoff/qep_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
 	$(MAKE) g1g2-own-checks; grade_checks=$$?; \
+	signoff run signoff/qep_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); b=$$?; \
+	$(MAKE) b-own-checks; b_checks=$$?; \
 	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco," \
 		"own checks $$eco_checks; released layouts $$layouts; grade 1g2 build $$grade_build, sign-off $$grade," \
-		"own checks $$grade_checks"; \
+		"own checks $$grade_checks; derivative B build $$b_build, sign-off $$b, own checks $$b_checks"; \
 	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks $$layouts $$grade_build $$grade \
-		$$grade_checks; do [ $$code -eq 0 ] || exit $$code; done
+		$$grade_checks $$b_build $$b $$b_checks; do [ $$code -eq 0 ] || exit $$code; done
 
 # The DEFs of release 1.0, of ECO 1 and of the 1.2 GHz grade against those
 # of their releases

@@ -100,6 +100,12 @@ check grade-flow make g1g2-gpl
 check grade-equivalence make g1g2-equivalence-gpl
 check grade-early signoff run signoff/qep_1g2.toml --early build/qep_1g2/3_1_gpl.def --out build/signoff/ci-early-1g2
 
+# Derivative B: its flow through global placement with the spare cells,
+# equivalence of that netlist and its early check
+check b-flow make b-gpl
+check b-equivalence make b-equivalence-gpl
+check b-early signoff run signoff/qep_b.toml --early build/qep_b/3_1_gpl.def --out build/signoff/ci-early-b
+
 check eco1-function eco_function_done
 
 echo "failed checks: ${failures[*]:-none}"
