@@ -27,6 +27,28 @@ ring-pair-bad:
 
 .PHONY: ring-pair ring-pair-bad
 
+# The framing run with its sweep bounded to one try, which cannot bracket
+# the edge that sets the framing error, must fail on that bound alone. The
+# bench prints its verdict and exits 0 either way.
+FRAMING_BOUND_DIR := $(BUILD)/framing_bound
+FRAMING_BOUND_MESSAGE := framing sweep did not bracket the edge that sets the error within its bound, +framing_tries=1
+
+framing-bound-bad:
+	@mkdir -p $(FRAMING_BOUND_DIR)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SIMULATION_MODELS) tb/qep_model.sv tb/qep_tb.sv) > $(FRAMING_BOUND_DIR)/files.f
+	@echo "framing bound: simulating the framing run at 1 ns with +framing_tries=1"
+	@cd $(FRAMING_BOUND_DIR) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f files.f --top qep_tb --timescale 1ns/1ps \
+		--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 +test=framing +period_ns=1 +framing_tries=1 \
+		> run.log 2>&1
+	@if grep -q '^BENCH PASS' $(FRAMING_BOUND_DIR)/run.log; then \
+		echo "framing bound: the run with a bound of one try passed"; exit 1; fi
+	@grep -F 'BENCH FAIL cycle' $(FRAMING_BOUND_DIR)/run.log
+	@grep -qF '$(FRAMING_BOUND_MESSAGE)' $(FRAMING_BOUND_DIR)/run.log
+	@grep -qx 'BENCH FAIL: 1 errors' $(FRAMING_BOUND_DIR)/run.log
+	@echo "framing bound: the run with a bound of one try fails on its bound as it must"
+
+.PHONY: framing-bound-bad
+
 # Read-to-buffer latency of every bench run in a sign-off output, with the
 # offset between the ports and the macro pins checked on the RTL
 LATENCY_DIR ?= $(BUILD)/latency
