@@ -5,7 +5,7 @@ The plan was read against the statement of work by reviewers who had no part in 
 
 Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1, which adds the two row counts to the signed-off database of release 1.0 (Mangaia-QEP interface, section Row counts). One minor point needs no row: writes to 0x04 to 0x07 are refused while an apply is pending, as every write is.
 
-Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix.
+Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix. Row G1r2 revises it again after release 1.3 for the framing run's sweep.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,8 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
      - high
      - The ring clock is the chip's 250 MHz in every grade. The bench runs ``ring_clk`` at its own 4.008 ns whatever ``+period_ns`` says, which leaves every run at ``+period_ns=1`` as it was. The grade states and times ``ring_clk`` at 4,000 ps in its design file, build and sign-off modes, and is laid out again at that. At 831.5 ps the bench's edges stay apart, but its framing run then fails: its sweep lands beats at -3, -1, 1, 2 and 3 core edges from a ring edge and never at 0, because with the ring clock at its own period the count of core edges between two ring edges changes from one try to the next. ``core_clk`` is therefore 827.3 ps, the longest period up to 833 ps at which the edges stay apart (core edges on multiples of 414 ps, ring edges on 1,133 + 2,004 k ps) and the framing sweep brackets the edge that sets the error (Mangaia-QEP specification, section Speed grade 1.2 GHz).
      - the ring-reset run and every other bench run at the grade's clocks in the grade's sign-off of run g1g2-5 and of run ``release-1.3``; the release 1.0 and ECO 1 bench logs at 1.0 ns compared before and after the bench change (run bench-ring-clock); ``make bench-edges``, and ``make bench-edges-bad`` failing with ``core_clk`` at 832 ps; the framing run at 831.5 ps in the sign-off of run g1g2-4, which fails
+   * - G1r2
+     - G1, revised a second time after release 1.3. The framing run's sweep drives its beat 1 to 8 core edges after a ring edge, once for each offset. With the bench's ring clock at 4,008 ps a ring period holds 4 or 5 core edges from one try to the next, so the eight tries can miss a side of the edge that sets the framing error. At 831.5 ps they land at -3, -1, 1, 2 and 3 and never at 0, and the run fails there, at 0.85 and 0.90 ns and at the other periods from 831.0 to 833.0 ps at which the bench's edges stay apart. The grade's period was chosen around the bench, at 827.3 ps.
+     - medium
+     - The sweep goes through offsets 1 to 8 again until it brackets the edge, since the phase drifts from try to try, up to ``+framing_tries`` tries (64). A bound reached first fails the run with its own message. At 1.0 ns the sweep stops after eight tries, as before. The grade keeps 827.3 ps and its layout.
+     - run framing-sweep (release 1.0 and ECO 1 bench logs at 1.0 ns unchanged, the framing run on the grade's RTL passing at 0.85 and 0.90 ns and from 831.0 to 833.0 ps with 12 to 14 tries, 827.3 ps and 1.0 ns with eight); ``make framing-bound-bad`` failing with ``+framing_tries=1``

@@ -228,6 +228,6 @@ The stream delays outside the block belong to the neighbouring units and stay as
 The ring clock is the chip's, 250 MHz in every grade, so the grade states and times ``ring_clk`` at 4,000 ps, as release 1.1 does. The testbench runs ``ring_clk`` at its own period of 4,008 ps, the 4.0 ns run 0.2% slow, at every core period, and ``core_clk`` at the period that the sign-off gives it, rounding every delay to its 1 ps grid. The core period is chosen for two properties of the testbench, and 827.3 ps is the longest period up to 833 ps, in steps of 0.1 ps, that has both:
 
 - No ring edge falls on a core edge, where the simulator would decide their order. At 827.3 ps the bench runs ``core_clk`` with half periods of 414 ps (828 ps), so its core edges fall on multiples of 414 ps, and its ring edges on 1,133 + 2,004 k ps. Since 2,004 = 4 x 414 + 348 and the greatest common divisor of 348 and 414 is 6, which does not divide 1,133, no ring edge ever meets a core edge. ``make bench-edges`` checks this by that congruence for the grade's periods, and ``make bench-edges-bad`` shows the check failing with ``core_clk`` at 832 ps, where a ring edge meets a core edge at 31.200 ns.
-- The framing run's sweep brackets the edge that sets the framing error. The run drives a one-beat chunk 1 to 8 core edges after a ring edge that takes a status read or a clear, and reads at which core edge, counted from the next ring edge, the beat was taken. With about 4.8 core edges to a ring period, that count between two ring edges is 4 or 5 from one try to the next, so the offsets that the sweep lands on depend on the period. At 831.5 ps they are -3, -1, 1, 2 and 3, and the run fails because no beat lands at 0, next to the first offset at which the read sees the error clear. It fails in the same way at every other period from 831.0 to 833.0 ps at which the edges stay apart, and passes at 827.3 ps. With the bench's earlier ring clock of 4.008 core periods the count was 4 in all but one ring period in 125, and the offsets came out consecutive at every core period.
+- The framing run's sweep brackets the edge that sets the framing error. The run drives a one-beat chunk 1 to 8 core edges after a ring edge that takes a status read or a clear, and reads at which core edge, counted from the next ring edge, the beat was taken. With about 4.8 core edges to a ring period, that count between two ring edges is 4 or 5 from one try to the next, so the offsets that the sweep lands on depend on the period. At 831.5 ps they are -3, -1, 1, 2 and 3, and the run fails because no beat lands at 0, next to the first offset at which the read sees the error clear. It fails in the same way at every other period from 831.0 to 833.0 ps at which the edges stay apart, and passes at 827.3 ps. With the bench's earlier ring clock of 4.008 core periods the count was 4 in all but one ring period in 125, and the offsets came out consecutive at every core period. These failures are those of a sweep of eight tries. The bench now goes through the offsets again until the sweep brackets the edge, up to ``+framing_tries`` tries (64), so this property no longer limits the period, and the framing run passes at 831.5 ps after 12 tries. The grade keeps 827.3 ps and its layout, where the first property holds as well.
 
 Both clocks run within 1% of their stated periods and no faster. Release 1.2 ran the grade at 831.5 ps with ``ring_clk`` stated at 3,332 ps, when the bench still tied its ring clock to the core period.

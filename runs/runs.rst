@@ -39,4 +39,5 @@ bench-ring-clock       73ed3f1    simulation    --     --     --     --       --
 g1g2-4                 eb12f90    routing       +32.4  0      +10.1  0        0     --       Speed grade 1.2 GHz: closure by class
 g1g2-5                 61a30dd    sign-off      +28.0  0      +5.3   0        0     10,297   Speed grade 1.2 GHz: closure by class
 release-1.3            6adc682    sign-off      +28.0  0      +5.3   0        0     10,297   Release 1.3
+framing-sweep          da4625f    simulation    --     --     --     --       --    --       Framing sweep at any clock ratio
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
