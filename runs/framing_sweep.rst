@@ -44,7 +44,9 @@ Every other line of every log is the same. The framing run's log keeps its 115 l
 The ECO patch
 -------------
 
-The patch in ``eco/`` was written again for the changed bench by ``scripts/eco_patch.sh``. The patched copy was made from the sources of commit ee172fa with the patch of that commit, the sweep change was applied to its bench and bench README, and the script was run from the changed sources:
+The patch in ``eco/`` changes a copy of the RTL, the bench and the design file. ``scripts/eco_patch.sh PATCHED_DIR > eco/row_counts.patch``, run from the project's root, writes every difference between the sources of the checkout (``rtl/``, ``tb/`` and ``design.json``) and those in ``PATCHED_DIR``, as ``git diff`` prints it, for ``patch -p1``. ``PATCHED_DIR`` must hold the three as the ECO has them. Given anything but one folder that holds a ``design.json``, the script prints its usage and exits with 2.
+
+The patch was written again for the changed bench in this way. The patched copy was made from the sources of commit ee172fa with the patch of that commit, the sweep change was applied to its bench and bench README, and the script was run from the changed sources:
 
 .. code-block:: text
 

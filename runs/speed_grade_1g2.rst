@@ -225,6 +225,35 @@ hold slack                                                  +10.06 ps  +5.33 ps
 
 The data arrive 1.7 ps earlier with the sign-off's parasitics, because its extraction gives the clock and data nets slightly less capacitance (the register's output net 6.5 fF against 6.7 fF). The capture clock arrives 3.0 ps later, almost all of it on one long wire of the macro clock trunk, between ``clkbuf_macro_trunk_u_dchan_north`` and ``clkbuf_macro_u_dchan_north``. In g1g2-4 the same kind of wire into the output buffer's macros, ``clknet_clkbuf_macro_trunk_u_obuf_north``, has nearly the same total resistance and capacitance in both extractions (2,772 and 2,780 Ohm, 28.3 and 28.9 fF), but the flow's extraction writes it as 60 resistor segments and the sign-off's as 15, and the coarser network puts more of the capacitance behind the resistance, so the timer's delay on the wire is 35.6 ps against 38.6 ps. Hold at FF on these pins is therefore 4 to 5 ps less at the sign-off than in the flow. The flow's margin of 10 ps leaves +5.3 ps at the sign-off on these pins. No change was made for it; a repeater halfway along each macro trunk, or a larger hold margin on the macro pins in the grade's repair, would keep more.
 
+Running the hold diagnosis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both targets are in ``tools/checks.mk``, and both scripts only read the layout. Give them the run's folder and periods, so that the constraints time the grade's clocks, for example::
+
+    make port-cone-holds BUILD=build/qep_1g2 QEP_CORE_PERIOD_PS=827.3 QEP_RING_PERIOD_PS=4000
+    make hold-corners BUILD=build/qep_1g2 QEP_CORE_PERIOD_PS=827.3 QEP_RING_PERIOD_PS=4000 \
+        HOLD_SESSION=fast HOLD_SPEF=SIGNOFF_OUT/parasitics/FF.spef
+
+``make port-cone-holds`` runs ``scripts/port_cone_holds.tcl`` on ``BUILD``'s ``6_final.odb`` with its ``6_final.spef``, read for both corners. It follows ``CONE_PORT`` (``out_tready``) through logic to the registers and macros it reaches, and writes its ``port cone:`` lines to ``CONE_REPORT`` (``BUILD/checks/port_cone_PORT.txt``).
+
+``make hold-corners`` runs ``scripts/hold_corners.tcl`` with these settings:
+
+======================= ========================================= ===================================================
+Setting                 Default                                   Use
+======================= ========================================= ===================================================
+``HOLD_DATABASE_FINAL`` ``BUILD/6_final.odb``                     the routed layout
+``HOLD_SESSION``        ``both``                                  ``both`` times the slow and fast corners in one
+                                                                  session, as the flow does, and ``fast`` the fast
+                                                                  corner alone, as the sign-off does
+``HOLD_SPEF``           ``BUILD/6_final.spef``                    parasitics, read for every corner
+``HOLD_LIBERTY``        none, the kit's FF files                  file that lists the fast corner's Liberty files,
+                                                                  one a line
+``HOLD_ENDPOINTS``      none                                      file of endpoint pins, one a line, whose hold slack
+                                                                  and full path are reported
+``HOLD_CORNERS_REPORT`` ``BUILD/checks/hold_corners_SESSION.txt`` the report, with the full paths beside it in the
+                                                                  same name with ``.paths`` added
+======================= ========================================= ===================================================
+
 Own checks of g1g2-5
 ~~~~~~~~~~~~~~~~~~~~
 

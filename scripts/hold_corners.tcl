@@ -1,15 +1,6 @@
-# Hold at the fast corner of one routed layout, timed four ways, to find
-# where the flow's hold slack and the sign-off's part:
-#   HOLD_SESSION   "both": slow and fast corners in one session, as the
-#                  flow times; "fast": the fast corner alone, as the
-#                  sign-off times
-#   HOLD_SPEF      parasitics read for every corner
-#   HOLD_LIBERTY   optional file that lists the fast corner's Liberty files,
-#                  one a line, in place of the kit's
-#   HOLD_ENDPOINTS optional file of endpoint pins whose hold slack is listed
-#   HOLD_REPORT    the report
-# It changes nothing in the database.
+# Hold at the fast corner
 
+# Check the settings and inputs
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 set session $::env(HOLD_SESSION)
@@ -22,6 +13,7 @@ foreach name {CHECK_DATABASE HOLD_SPEF} {
   }
 }
 
+# Read the kit's LEF
 set flavors {R L SL}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor $flavors {
@@ -32,6 +24,7 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 
+# List a corner's Liberty files from the kit
 proc kit_liberty {code} {
   set files {}
   foreach flavor $::flavors {
@@ -43,6 +36,7 @@ proc kit_liberty {code} {
   return $files
 }
 
+# Read the Liberty files of the session's corners
 set fast_files [kit_liberty FF]
 if {[info exists ::env(HOLD_LIBERTY)] && $::env(HOLD_LIBERTY) ne ""} {
   set fast_files [split [string trim [read [open $::env(HOLD_LIBERTY)]]] \n]
@@ -56,6 +50,7 @@ if {$session eq "both"} {
   foreach file $fast_files { read_liberty -corner fast $file }
 }
 
+# Read the layout, constraints and parasitics
 read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -63,6 +58,7 @@ foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(HOLD_SPEF)
 }
 
+# Write the worst hold and each listed endpoint
 set report [open $::env(HOLD_REPORT) w]
 puts $report "session $session, spef $::env(HOLD_SPEF), fast liberty [llength $fast_files] files"
 puts $report [format "worst hold slack at fast %.2f ps" [expr {[worst_slack -corner fast -min]}]]
@@ -81,6 +77,8 @@ if {[info exists ::env(HOLD_ENDPOINTS)] && $::env(HOLD_ENDPOINTS) ne ""} {
   }
 }
 close $report
+
+# Write the full paths beside the report
 with_output_to_variable paths {
   report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 \
     -fields {slew cap input_pins} -digits 4
@@ -94,4 +92,6 @@ with_output_to_variable paths {
 set detail [open $::env(HOLD_REPORT).paths w]
 puts $detail $paths
 close $detail
+
+# Print the session's worst hold
 puts "hold corners: $session session, worst hold slack at fast [format %.2f [expr {[worst_slack -corner fast -min]}]] ps"

@@ -1,25 +1,24 @@
-# Hold cells in the fan-out cone of one input port, from the port to the
-# registers that it reaches through logic, with the hold slack at the fast
-# corner and the setup slack at the slow corner of the worst path through
-# each, on a routed layout with its parasitics.
-#   CHECK_DATABASE  the layout
-#   CHECK_SPEF      its parasitics, read for both corners
-#   CONE_PORT       the input port
-# It changes nothing in the database.
+# Hold cells in a port's cone
 
+# Load the flow's setup
 source flow/setup.tcl
 
+# Check the inputs
 foreach name {CHECK_DATABASE CHECK_SPEF} {
   if {![file exists $::env($name)]} {
     error "port cone: no file $::env($name) ($name)"
   }
 }
+
+# Read the layout, constraints and parasitics
 read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(CHECK_SPEF)
 }
+
+# Find the port's net
 set block [ord::get_db_block]
 set port $::env(CONE_PORT)
 set start [$block findNet $port]
@@ -27,7 +26,7 @@ if {$start eq "NULL"} {
   error "port cone: no net $port"
 }
 
-# A register or macro ends the cone: any master with a clock pin
+# Stop the cone at a register or macro, any master with a clock pin
 proc ends_cone {inst} {
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] eq "CLOCK" || [string match -nocase *clk* [$mterm getName]]} {
@@ -37,6 +36,7 @@ proc ends_cone {inst} {
   return 0
 }
 
+# Walk the cone through logic, breadth first
 set queue [list $start]
 set seen {}
 set holds {}
@@ -67,6 +67,7 @@ if {![dict size $ends]} {
   error "port cone: $port reaches no register"
 }
 
+# Report the cone, its worst paths and each hold cell
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 puts "port cone: $port reaches [dict size $ends] register pins through [dict size $seen] cells, [llength $holds] of them hold cells"
 set worst [lindex [find_timing_paths -path_delay max -corner slow -from [get_ports $port]] 0]
