@@ -5,7 +5,7 @@ The plan was read against the statement of work by reviewers who had no part in 
 
 Rows E1 to E5 are findings on the engineering change order (ECO) of release 1.1, which adds the two row counts to the signed-off database of release 1.0 (Mangaia-QEP interface, section Row counts). One minor point needs no row: writes to 0x04 to 0x07 are refused while an apply is pending, as every write is.
 
-Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix.
+Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specification, section Speed grade 1.2 GHz), which lays out the function of release 1.1 afresh for a shorter ``core_clk`` period. Rows G2 to G5 are covered by run ``release-1.2``, most of them by the grade's sign-off ``qep-1g2`` within it, and again by run ``release-1.3``. Row G1r revises G1 after release 1.2, whose sign-off of the grade failed on G1's fix. Row G1r2 revises it again after release 1.3 for the framing run's sweep.
 
 Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specification, section Derivative B), which lays out the function of release 1.1 afresh at 1.0 GHz in an outline of 1.25:1, for a chip that stacks two instances in a column.
 
@@ -153,6 +153,11 @@ Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specificatio
      - high
      - The ring clock is the chip's 250 MHz in every grade. The bench runs ``ring_clk`` at its own 4.008 ns whatever ``+period_ns`` says, which leaves every run at ``+period_ns=1`` as it was. The grade states and times ``ring_clk`` at 4,000 ps in its design file, build and sign-off modes, and is laid out again at that. At 831.5 ps the bench's edges stay apart, but its framing run then fails: its sweep lands beats at -3, -1, 1, 2 and 3 core edges from a ring edge and never at 0, because with the ring clock at its own period the count of core edges between two ring edges changes from one try to the next. ``core_clk`` is therefore 827.3 ps, the longest period up to 833 ps at which the edges stay apart (core edges on multiples of 414 ps, ring edges on 1,133 + 2,004 k ps) and the framing sweep brackets the edge that sets the error (Mangaia-QEP specification, section Speed grade 1.2 GHz).
      - the ring-reset run and every other bench run at the grade's clocks in the grade's sign-off of run g1g2-5 and of run ``release-1.3``; the release 1.0 and ECO 1 bench logs at 1.0 ns compared before and after the bench change (run bench-ring-clock); ``make bench-edges``, and ``make bench-edges-bad`` failing with ``core_clk`` at 832 ps; the framing run at 831.5 ps in the sign-off of run g1g2-4, which fails
+   * - G1r2
+     - G1, revised a second time after release 1.3. The framing run's sweep drives its beat 1 to 8 core edges after a ring edge, once for each offset. With the bench's ring clock at 4,008 ps a ring period holds 4 or 5 core edges from one try to the next, so the eight tries can miss a side of the edge that sets the framing error. At 831.5 ps they land at -3, -1, 1, 2 and 3 and never at 0, and the run fails there, at 0.85 and 0.90 ns and at the other periods from 831.0 to 833.0 ps at which the bench's edges stay apart. The grade's period was chosen around the bench, at 827.3 ps.
+     - medium
+     - The sweep goes through offsets 1 to 8 again until it brackets the edge, since the phase drifts from try to try, up to ``+framing_tries`` tries (64). A bound reached first fails the run with its own message. At 1.0 ns the sweep stops after eight tries, as before. The grade keeps 827.3 ps and its layout.
+     - run framing-sweep (release 1.0 and ECO 1 bench logs at 1.0 ns unchanged, the framing run on the grade's RTL passing at 0.85 and 0.90 ns and from 831.0 to 833.0 ps with 12 to 14 tries, 827.3 ps and 1.0 ns with eight); ``make framing-bound-bad`` failing with ``+framing_tries=1``
    * - B1
      - Placed alike in the column, the upper instance's south pins face the north edge of the lower instance, which is macros from x = 8 to 200.4 um, while the lower instance's south pins face the other way. The ring hop between the two then runs round the lower instance, some 160 um, and each instance needs a wiring channel of its own for its clocks, resets and scan.
      - high
@@ -162,7 +167,7 @@ Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specificatio
      - About 50 spare scan flops with tied clocks, once taken into the chains, never shift, and the shift simulation fails. With their clocks on the tree instead, the stitch rewires the spares' scan pins.
      - high
      - Spare flops take their clock from a nearby ``core_clk`` leaf, with data, scan input and scan enable tied. The stitch and the restitch skip them by name, and the scan check and the shift simulation list them apart.
-     - the scan shift simulation and the own scan check on B's layout, in B's own checks of run b-final and of run ``release-1.4``
+     - the scan shift simulation and the own scan check on B's layout, in B's own checks of run b-3 and of run ``release-1.4``
    * - B3
      - Tied gates have constant outputs, and spare flops are registers that neither the RTL nor the synthesized netlist holds, so the structure and equivalence checks may refuse them. About 60 um2 of spares also move the utilization at the floorplan from 52.0% to about 52.2%.
      - medium
@@ -172,14 +177,14 @@ Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specificatio
      - B is a fresh layout. On the 1.2 GHz grade's first fresh layout, setup repair removed 11 of the 16 scan output buffers, and a pair of inverters left chain 11 with 54 of its 899 flops (run g1g2-1).
      - medium
      - B takes both of the grade's restitch fixes. They are in the restitch shared by every layout, which the release layouts never trigger.
-     - the scan shift simulation on B's layout, with every chain whole at its length, in B's own checks of run b-final and of run ``release-1.4``
+     - the scan shift simulation on B's layout, with every chain whole at its length, in B's own checks of run b-3 and of run ``release-1.4``
    * - B5
      - The tap bus grows with the height. With the delay channels against one edge of a grid 160 um tall, the worst span from a tap register to an operand register grows from about 170 um to about 205 um, and neither the tap bus nor the lane source bus can take a station, because a lane's lag of five cycles has no cycle to spare.
      - medium
      - The delay-channel macros are placed by that span, judged at global placement. B's bus plan gives every bus that spans more than a third of B's width or height, with its routed slack.
-     - B's bus plan; B's sign-off of run b-final and of run ``release-1.4``
+     - B's bus plan; B's sign-off of run b-3 and of run ``release-1.4``
    * - B6
      - The release's band of 83 tracks every 246 tracks fits 13 times into B's 3,132 M7 tracks (34.5%). A script that keeps the release's count or spacing without checking the share can give 12 bands (31.8%).
      - low
      - The bands are placed from B's own track grid, 13 bands of 81 tracks every 240 (33.6%), and the own band check holds the share at a third or more.
-     - the own band and layer check on B's layout, in B's own checks of run b-final and of run ``release-1.4``
+     - the own band and layer check on B's layout, in B's own checks of run b-3 and of run ``release-1.4``
