@@ -24,6 +24,7 @@ module scan_shift_tb;
   int on_ring [CHAINS];
   int shifts;
   int seed;
+  int spare_flops;
   bit pattern [CHAINS][MAX_SHIFTS + 1];
   logic seen [CHAINS][MAX_SHIFTS + 1];
   bit failed [CHAINS];
@@ -184,6 +185,12 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // Report the spare flops, which the chain reader found outside every chain
+    if (!$value$plusargs("spare_flops=%d", spare_flops))
+      spare_flops = 0;
+    if (spare_flops > 0)
+      $display("scan shift: %0d spare flops are in no chain and take no part in the shift", spare_flops);
     shifts = longest + MARGIN;
     if (shifts > MAX_SHIFTS) begin
       $display("scan shift: FAIL a chain of %0d flops is longer than the bench allows", longest);
@@ -220,7 +227,10 @@ module scan_shift_tb;
       $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
       $error("scan chains broken");
     end else begin
-      $display("SCAN PASS %0d chains", CHAINS);
+      if (spare_flops > 0)
+        $display("SCAN PASS %0d chains, %0d spare flops apart", CHAINS, spare_flops);
+      else
+        $display("SCAN PASS %0d chains", CHAINS);
     end
     $finish;
   end
