@@ -13,14 +13,16 @@ CHECK_TIMEOUT ?= 600
 
 first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
 
-.PHONY: scan-sim scan-sim-bad scan-sim-clock-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad check-vt check-vt-bad \
+.PHONY: scan-sim scan-sim-bad scan-sim-clock-bad scan-sim-spares-bad xcheck xcheck-bad xcheck-gates xcheck-gates-bad check-vt check-vt-bad \
 	check-port-clocks check-port-clocks-bad bus-plan bus-plan-bad
 
 # Scan shift through every chain of a stitched netlist $(1), the final one
 # once it exists, with the chain list $(2), logged to $(3). Chains invert at
 # every flop, and the bench expects that. Each clock shifts its own chains
-# while the other is held low.
+# while the other is held low. Spare flops are listed apart in the log, and
+# SCAN_SPARES=1 makes their absence a failure.
 SCAN_NETLIST ?= $(call first_built,$(BUILD)/6_final.v $(BUILD)/3_1_gpl.v)
+SCAN_SPARES ?=
 # The clock tree stage orders the chains again by clock leaf, so a routed
 # netlist takes that stage's list
 SCAN_CHAINS ?= $(if $(findstring 6_final,$(SCAN_NETLIST)),$(BUILD)/4_cts_scan_chains.txt,$(BUILD)/scan_chains.txt)
@@ -28,11 +30,12 @@ SCAN_CHAINS ?= $(if $(findstring 6_final,$(SCAN_NETLIST)),$(BUILD)/4_cts_scan_ch
 run_scan_sim = mkdir -p $(CHECKS) && start=$$SECONDS \
 	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/cells.v \
 		--file-list $(CHECKS)/cells.f \
-	&& python3 scripts/scan_chains.py --chains $(2) --plusargs $(CHECKS)/scan_chains.f \
+	&& python3 scripts/scan_chains.py --chains $(2) --plusargs $(CHECKS)/scan_chains.f --netlist $(1) \
+		$(if $(SCAN_SPARES),--expect-spares) | tee $(CHECKS)/$(3).log \
 	&& echo "scan sim: simulating $(1)" \
 	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
 		--build-threads $(CHECK_THREADS) --top scan_shift_tb -f $(CHECKS)/cells.f -f $(CHECKS)/scan_chains.f \
-		$(1) tests/scan_shift_tb.sv 2>&1 | tee $(CHECKS)/$(3).log \
+		$(1) tests/scan_shift_tb.sv 2>&1 | tee -a $(CHECKS)/$(3).log \
 	&& grep -q '^SCAN PASS' $(CHECKS)/$(3).log \
 	&& echo "scan sim: passed in $$((SECONDS - start)) s"
 
@@ -66,6 +69,16 @@ scan-sim-clock-bad:
 	@grep -q '^SCAN FAIL 3 of 16 chains' $(CHECKS)/scan_sim_clock_bad.log \
 		|| { echo "scan sim: chains other than 5, 7 and 15 failed too"; exit 1; }
 	@echo "scan sim: the chain list with the wrong clocks fails as it must"
+
+# the same with a chain list in which chain 3 takes the spare flop of group 7
+scan-sim-spares-bad:
+	@mkdir -p $(CHECKS)
+	@python3 tests/cases/scan_spare_listed.py --chains $(SCAN_CHAINS) --chain 3 --spare spare_07_flop \
+		--out $(CHECKS)/scan_spare_listed.txt
+	@if $(call run_scan_sim,$(SCAN_NETLIST),$(CHECKS)/scan_spare_listed.txt,scan_sim_spares_bad); then \
+		echo "scan sim: a chain list with a spare flop passed"; exit 1; fi
+	@grep -q 'FAIL spare flop spare_07_flop is listed in chain 3' $(CHECKS)/scan_sim_spares_bad.log
+	@echo "scan sim: the chain list with a spare flop fails as it must"
 
 # Four-state run of the RTL $(1) from all X through both resets and some
 # traffic, logged to $(2)

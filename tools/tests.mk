@@ -27,6 +27,35 @@ ring-pair-bad:
 
 .PHONY: ring-pair ring-pair-bad
 
+# The same test on two chained instances of a netlist $(1), with the kit's
+# cell models and without timing as in the scan shift, logged to $(2)
+RING_PAIR_NETLIST ?= $(BUILD)/6_final.v
+RING_PAIR_GATES_DIR ?= $(BUILD)/ring_pair_gates
+
+run_ring_pair_gates = mkdir -p $(RING_PAIR_GATES_DIR) && start=$$SECONDS \
+	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) \
+		--out $(RING_PAIR_GATES_DIR)/cells.v --file-list $(RING_PAIR_GATES_DIR)/cells.f \
+	&& echo "ring pair: simulating two chained instances of $(1)" \
+	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) --top ring_pair_tb --seed 1 -f $(RING_PAIR_GATES_DIR)/cells.f $(1) \
+		tests/ring_pair_tb.sv 2>&1 | tee $(RING_PAIR_GATES_DIR)/$(2).log | grep -E '^ring pair|^FAIL|passed|failed' \
+	&& grep -q '^1 passed, 0 failed' $(RING_PAIR_GATES_DIR)/$(2).log \
+	&& echo "ring pair: passed in $$((SECONDS - start)) s"
+
+ring-pair-gates:
+	@$(call run_ring_pair_gates,$(RING_PAIR_NETLIST),run)
+
+# the same on a copy of the netlist whose ring output valid is held low
+ring-pair-gates-bad:
+	@mkdir -p $(RING_PAIR_GATES_DIR)
+	@python3 tests/cases/ring_valid_cut.py --netlist $(RING_PAIR_NETLIST) --out $(RING_PAIR_GATES_DIR)/ring_valid_cut.v
+	@if $(call run_ring_pair_gates,$(RING_PAIR_GATES_DIR)/ring_valid_cut.v,run_bad); then \
+		echo "ring pair: the netlist with ring_out_valid held low passed"; exit 1; fi
+	@grep -q '^FAIL read of the first instance: 0 frames out, 2 expected' $(RING_PAIR_GATES_DIR)/run_bad.log
+	@echo "ring pair: the netlist with ring_out_valid held low fails as it must"
+
+.PHONY: ring-pair-gates ring-pair-gates-bad
+
 # Read-to-buffer latency of every bench run in a sign-off output, with the
 # offset between the ports and the macro pins checked on the RTL
 LATENCY_DIR ?= $(BUILD)/latency
