@@ -23,6 +23,10 @@ BAND_LAYER = "M7"
 CHAIN_COUNT = 16
 RING_CHAIN = 15
 CHAIN_LIMIT = 1050
+MACRO_GRID = 0.048
+
+# Spare cells of a derivative, by name, kept out of the chains
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 # Pin edges by port name, with the layers allowed where the plan fixes them
 PIN_RULES = [
@@ -574,7 +578,25 @@ def check_utilization(context):
                         "so this is not the netlist before repair")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.2f}% is off target")
+    if context.args.spares:
+        failures += spare_utilization(context, design, cell_area + macro_area, core_area)
     return failures
+
+
+def spare_utilization(context, floorplan, area, core_area):
+    """State the utilization with the spares of the placed DEF, which the floorplan lacks."""
+    early = [name for name in floorplan["components"] if SPARE_NAME.match(name)]
+    if early:
+        return [f"the floorplan DEF already holds {len(early)} spare cells, such as {early[0]}"]
+    design = context.design()
+    spares = [c["master"] for name, c in design["components"].items() if SPARE_NAME.match(name)]
+    if not spares:
+        return [f"{context.args.def_file} holds no spare cells"]
+    spare_area = sum(macro_of(context.lef, master)["size"][0] * macro_of(context.lef, master)["size"][1]
+                     for master in spares)
+    context.say(f"spares {len(spares)} cells, {spare_area:.1f} um2 in {context.args.def_file}")
+    context.say(f"utilization with the spares {100 * (area + spare_area) / core_area:.2f}%")
+    return []
 
 
 def check_outline(context):
@@ -585,10 +607,27 @@ def check_outline(context):
     aspect = width / height
     context.say(f"core {width:.3f} by {height:.3f} um, aspect {aspect:.3f}")
     failures = []
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-        failures.append(f"aspect {aspect:.3f} is not {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%")
+    target = context.args.aspect
+    if abs(aspect / target - 1) > ASPECT_TOLERANCE:
+        failures.append(f"aspect {aspect:.3f} is not {target} within {100 * ASPECT_TOLERANCE:.0f}%")
     if height < MIN_CORE_HEIGHT:
         failures.append(f"core height {height:.3f} um is under {MIN_CORE_HEIGHT:.0f} um")
+    die = design["die"]
+    die_width = um(die[2] - die[0], design)
+    die_height = um(die[3] - die[1], design)
+    if context.args.outline:
+        planned_width, planned_height = context.args.outline
+        context.say(f"die {die_width:.3f} by {die_height:.3f} um, outline planned at "
+                    f"{planned_width:.3f} by {planned_height:.3f} um")
+        for part, box in (("core", core), ("die", die)):
+            size = (box[2] - box[0], box[3] - box[1])
+            if size != (round(planned_width * design["dbu"]), round(planned_height * design["dbu"])):
+                failures.append(f"{part} {um(size[0], design):.3f} by {um(size[1], design):.3f} um is not the "
+                                f"planned {planned_width:.3f} by {planned_height:.3f} um")
+    if context.args.max_width is not None:
+        context.say(f"die width {die_width:.3f} um, at most {context.args.max_width:.3f} um")
+        if die_width > context.args.max_width:
+            failures.append(f"die width {die_width:.3f} um is over {context.args.max_width:.3f} um")
     return failures
 
 
@@ -610,6 +649,7 @@ def check_macros(context):
     lef = context.lef
     core = core_box(design, lef)
     row_height = round(max(h for _, h in lef["sites"].values()) * design["dbu"])
+    grid = round(MACRO_GRID * design["dbu"])
     found = macros(design, lef)
     boxes = {}
     failures = []
@@ -622,6 +662,9 @@ def check_macros(context):
         boxes[name] = box
         if component["orient"] not in UNTURNED:
             failures.append(f"{name} is turned to {component['orient']}")
+        if component["y"] % grid:
+            failures.append(f"{name} stands at y = {um(component['y'], design):.3f} um, off the "
+                            f"{MACRO_GRID:.3f} um grid of the M4 tracks")
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             failures.append(f"{name} lies outside the core")
             continue
@@ -636,6 +679,8 @@ def check_macros(context):
             if overlaps(boxes[name], boxes[other]):
                 failures.append(f"{name} overlaps {other}")
     context.say(f"{len(found)} macros: orientation, inside the core, flush with an edge, apart")
+    if context.args.outline:
+        context.say(f"macro origins on the {MACRO_GRID:.3f} um grid of the M4 tracks")
     return failures
 
 
@@ -1037,6 +1082,8 @@ def check_scan(context):
     chains, claimed = read_chains(context.chains)
     failures = []
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    spare_flops = sorted(name for name in scan_flops if SPARE_NAME.match(name))
+    scan_flops -= set(spare_flops)
     plain_flops = [name for name, c in design["components"].items()
                    if re.match(r"(DFF|DHL|DLL)", c["master"])]
     if plain_flops:
@@ -1048,7 +1095,10 @@ def check_scan(context):
         flops = chains[index]
         for inst in flops:
             placed[inst].append(index)
-        unknown = [inst for inst in flops if inst not in scan_flops]
+        spares = [inst for inst in flops if inst in spare_flops]
+        if spares:
+            failures.append(f"chain {index} lists {len(spares)} spare flops, such as {spares[0]}")
+        unknown = [inst for inst in flops if inst not in scan_flops and inst not in spares]
         if unknown:
             failures.append(f"chain {index}: {len(unknown)} entries are no scan flop, such as {unknown[0]}")
             continue
@@ -1086,6 +1136,12 @@ def check_scan(context):
     if missing:
         failures.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
     context.say(f"{len(scan_flops)} scan flops, {sum(len(f) for f in chains.values())} in chains")
+    if spare_flops or context.args.spares:
+        chained = sorted(set(spare_flops) & set(placed))
+        context.say(f"{len(spare_flops)} spare flops apart from the chains, {len(chained)} of them in a chain"
+                    + (f": {spare_flops[0]} to {spare_flops[-1]}" if spare_flops else ""))
+        if context.args.spares and not spare_flops:
+            failures.append("the design holds no spare flop")
     return failures
 
 
@@ -1147,6 +1203,13 @@ def main():
                         help="flow scripts and make files that set the routing layers")
     parser.add_argument("--lef", nargs="*", default=None, help="technology, cell and macro LEF files")
     parser.add_argument("--only", default="", help="comma-separated checks to run")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="planned core and die size in um (default: none, the aspect alone)")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help=f"planned aspect (default {ASPECT})")
+    parser.add_argument("--max-width", type=float, help="widest die in um (default: no limit)")
+    parser.add_argument("--spares", action="store_true",
+                        help="the placed DEF holds spare cells: state the utilization with them and "
+                        "require spare flops outside the chains")
     args = parser.parse_args()
     folder = os.path.dirname(args.def_file)
     args.floorplan_def = args.floorplan_def or os.path.join(folder, "2_floorplan.def")
