@@ -6,11 +6,16 @@ import re
 import sys
 
 
+def um(value):
+    return f"{value:.4f}".rstrip("0").rstrip(".")
+
+
 def close_band(lines):
-    # cover the middle of the M7 band nearest x = 181 um
+    # cover the middle of the M7 band nearest x = 181 um over the whole height
+    height = next(re.match(r"\s*SIZE \S+ BY (\S+)", line).group(1) for line in lines if re.match(r"\s*SIZE ", line))
     start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
     layer = next(index for index in range(start, len(lines)) if lines[index].strip() == "LAYER M7 ;")
-    lines.insert(layer + 1, "      RECT 178.416 0 183.728 113.4 ;")
+    lines.insert(layer + 1, f"      RECT 178.416 0 183.728 {um(float(height))} ;")
     return lines
 
 
@@ -29,7 +34,7 @@ def move_pin(lines, name="in_tvalid"):
             if match:
                 width = float(match.group(4)) - float(match.group(2))
                 left = float(size) - width
-                lines[index] = (f"{match.group(1)}{left:.4g} {match.group(3)} {float(size):.4g} "
+                lines[index] = (f"{match.group(1)}{um(left)} {match.group(3)} {um(float(size))} "
                                 f"{match.group(5)}{match.group(6)}")
     return lines
 
