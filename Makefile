@@ -768,3 +768,106 @@ bench-edges-bad:
 		echo "bench edges: the periods 832 and 4000 ps passed"; exit 1; fi
 	@grep -q 'FAIL a ring edge meets a core edge at 31.200 ns' $(BUILD)/checks/bench_edges_bad.log
 	@echo "bench edges: the periods 832 and 4000 ps fail as they must"
+
+# Derivative B's own checks. They read B's layout where it lies, in
+# B_LAYOUT, and write to B_CHECKS, so that both can be pointed at a copy.
+# Checks of B's outline and spares read its final DEF once it exists.
+B_LAYOUT ?= $(QEP_B)
+B_CHECKS ?= $(QEP_B)/checks
+B_DEF ?= $(call first_built,$(B_LAYOUT)/6_final.def $(B_LAYOUT)/3_1_gpl.def)
+B_CHAINS ?= $(if $(findstring 6_final,$(B_DEF)),$(B_LAYOUT)/4_cts_scan_chains.txt,$(B_LAYOUT)/scan_chains.txt)
+VIEWS_RUN_B ?= b-1
+QEP_B_VIEWS ?= VIEWS_DIR=$(QEP_B)/views VIEWS_RUN=$(VIEWS_RUN_B) VIEWS_COMMITTED=views/b
+
+# B's outline (Mangaia-QEP specification, section Derivative B), and the
+# pitch of the grid on which the flow puts its spare groups
+QEP_B_PLAN := --outline 200.448 160.380 --aspect 1.25 --max-width 201
+SPARES_PITCH ?= 17.25
+RELEASE_GPL_DEF ?= $(RELEASE)/3_1_gpl.def
+
+.PHONY: b-check-floorplan b-check-floorplan-bad check-spares check-spares-bad
+
+# floorplan, macros, pins, bands, layers and scan at B's outline, with the
+# utilization stated with the spares and the spare flops listed apart
+b-check-floorplan:
+	@mkdir -p $(B_CHECKS)
+	python3 scripts/check_floorplan.py --def $(B_DEF) --floorplan-def $(B_LAYOUT)/2_floorplan.def \
+		--chains $(B_CHAINS) $(QEP_B_PLAN) --spares 2>&1 | tee $(B_CHECKS)/floorplan.log
+
+# B's plan held against the release's placement, which is too wide and
+# has no spares, and B's layout with a chain list that holds a spare flop
+b-check-floorplan-bad:
+	@mkdir -p $(B_CHECKS)
+	@if python3 scripts/check_floorplan.py --def $(RELEASE_GPL_DEF) --only utilization,outline,scan $(QEP_B_PLAN) \
+		--spares > $(B_CHECKS)/floorplan_bad_release.log 2>&1; then \
+		echo "b floorplan: the release's placement passed at B's outline"; exit 1; fi
+	@grep -q 'FAIL aspect 2.500 is not 1.25 within 1%' $(B_CHECKS)/floorplan_bad_release.log
+	@grep -q 'FAIL die width 283.500 um is over 201.000 um' $(B_CHECKS)/floorplan_bad_release.log
+	@grep -q 'FAIL .*holds no spare cells' $(B_CHECKS)/floorplan_bad_release.log
+	@grep -q 'FAIL the design holds no spare flop' $(B_CHECKS)/floorplan_bad_release.log
+	@grep 'FAIL' $(B_CHECKS)/floorplan_bad_release.log
+	@python3 tests/cases/scan_spare_listed.py --chains $(B_CHAINS) --chain 3 --spare spare_07_flop \
+		--out $(B_CHECKS)/floorplan_spare_listed.txt
+	@if python3 scripts/check_floorplan.py --def $(B_DEF) --only scan --chains $(B_CHECKS)/floorplan_spare_listed.txt \
+		--spares > $(B_CHECKS)/floorplan_bad_spare.log 2>&1; then \
+		echo "b floorplan: a chain list with a spare flop passed"; exit 1; fi
+	@grep 'FAIL' $(B_CHECKS)/floorplan_bad_spare.log
+	@grep -q 'FAIL chain 3 lists 1 spare flops, such as spare_07_flop' $(B_CHECKS)/floorplan_bad_spare.log
+	@echo "b floorplan: the release's placement and the chain list with a spare flop fail as they must"
+
+# Spare groups: complete, tied, open, clocked, out of the chains, about 1%
+# of the logic cells and spread over the logic area, with their places
+check-spares:
+	@mkdir -p $(B_CHECKS)
+	python3 scripts/check_spares.py --def $(B_DEF) --spares $(B_LAYOUT)/spares.txt \
+		--logic-cells $(B_LAYOUT)/1_logic_cells.txt \
+		--chains $(wildcard $(B_LAYOUT)/scan_chains.txt $(B_LAYOUT)/4_cts_scan_chains.txt) \
+		--pitch $(SPARES_PITCH) --table $(B_CHECKS)/spares.csv 2>&1 | tee $(B_CHECKS)/spares.log
+
+# the same on copies of the DEF with group 26 removed, moved into the
+# south-east corner, and with its NAND output driving its inverter
+run_spares_bad = python3 scripts/check_spares.py --def $(B_CHECKS)/spares_$(1).def --spares $(B_LAYOUT)/spares.txt \
+	--logic-cells $(B_LAYOUT)/1_logic_cells.txt --chains $(B_CHAINS) --pitch $(SPARES_PITCH) \
+	> $(B_CHECKS)/spares_$(1).log 2>&1
+
+check-spares-bad:
+	@mkdir -p $(B_CHECKS)
+	@for fault in removed corner connected; do \
+		python3 tests/cases/spares_faults.py --def $(B_DEF) --fault $$fault --group spare_26 \
+			--out $(B_CHECKS)/spares_$$fault.def || exit 1; \
+		if $(call run_spares_bad,$$fault); then echo "spares: the DEF with group 26 $$fault passed"; exit 1; fi; \
+		grep 'FAIL' $(B_CHECKS)/spares_$$fault.log; \
+	done
+	@grep -q 'FAIL group spare_26 of the list is not in the DEF' $(B_CHECKS)/spares_removed.log
+	@grep -q 'FAIL no group stands at the grid point' $(B_CHECKS)/spares_removed.log
+	@grep -q 'FAIL groups spare_05 and spare_26 are .* apart, under' $(B_CHECKS)/spares_corner.log
+	@grep -q 'FAIL group spare_26 at .* is on no grid point' $(B_CHECKS)/spares_corner.log
+	@grep -q 'FAIL spare_26_nand2 output Y is connected' $(B_CHECKS)/spares_connected.log
+	@echo "spares: the DEFs with group 26 removed, in a corner and used fail as they must"
+
+# The own checks on B's final layout, with B's settings: floorplan at B's
+# outline and width with bands, layers and scan, the spares, scan shift with
+# the spare flops apart, four states on the RTL and the netlist, the SLVT
+# share, port-register clocks, bus slack, the ring test on the RTL and on
+# two chained instances of the final netlist, hold buffers, the views' bad
+# cases and equivalence of the final netlist. Every part runs, and the
+# command fails if any part fails.
+B_FINAL_FILES := 2_floorplan.def 6_final.def 6_final.v 6_final.odb 4_cts_scan_chains.txt scan_chains.txt spares.txt \
+	1_logic_cells.txt
+B_OWN_TARGETS := scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair ring-pair-gates hold-buffers \
+	check-views-lef-bad check-views-lib-bad check-views-sdc-bad equivalence
+
+b-own-checks: $(QEP_B)/design.json
+	@for file in $(B_FINAL_FILES); do \
+		test -f $(QEP_B)/$$file || { echo "b own checks: FAIL $(QEP_B)/$$file is missing, so B is not built"; exit 1; }; \
+	done
+	@failed=; \
+	$(MAKE) --no-print-directory b-check-floorplan B_DEF=$(QEP_B)/6_final.def || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-spares B_DEF=$(QEP_B)/6_final.def || failed="$$failed spares"; \
+	for target in $(B_OWN_TARGETS); do \
+		echo "b own checks: $$target"; \
+		$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $(QEP_B_VIEWS) SCAN_SPARES=1 \
+			EQUIVALENCE_NETLIST=$(QEP_B)/6_final.v $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "b own checks: FAIL$$failed"; exit 1; fi; \
+	echo "b own checks: every part passed"
