@@ -449,7 +449,7 @@ b-equivalence-gpl: $(QEP_B)/design.json
 	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) equivalence
 
 # hand-off views of B, named after their own run
-VIEWS_RUN_B ?= b-3
+VIEWS_RUN_B ?= b-4
 QEP_B_VIEWS = VIEWS_DIR=$(QEP_B)/views VIEWS_RUN=$(VIEWS_RUN_B) VIEWS_COMMITTED=views/b
 
 b-views: $(QEP_B)/design.json
@@ -790,13 +790,10 @@ B_LAYOUT ?= $(QEP_B)
 B_CHECKS ?= $(QEP_B)/checks
 B_DEF ?= $(call first_built,$(B_LAYOUT)/6_final.def $(B_LAYOUT)/3_1_gpl.def)
 B_CHAINS ?= $(if $(findstring 6_final,$(B_DEF)),$(B_LAYOUT)/4_cts_scan_chains.txt,$(B_LAYOUT)/scan_chains.txt)
-VIEWS_RUN_B ?= b-1
-QEP_B_VIEWS ?= VIEWS_DIR=$(QEP_B)/views VIEWS_RUN=$(VIEWS_RUN_B) VIEWS_COMMITTED=views/b
-
 # B's outline (Mangaia-QEP specification, section Derivative B), and the
 # pitch of the grid on which the flow puts its spare groups
 QEP_B_PLAN := --outline 200.448 160.380 --aspect 1.25 --max-width 201
-SPARES_PITCH ?= 17.25
+SPARES_PITCH ?= 19.0
 RELEASE_GPL_DEF ?= $(RELEASE)/3_1_gpl.def
 
 .PHONY: b-check-floorplan b-check-floorplan-bad check-spares check-spares-bad

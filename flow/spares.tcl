@@ -41,7 +41,51 @@ foreach inst [$block getInsts] {
 }
 set target [expr {round($logic_cells / 100.0 / ([llength $spare_kinds] / 2 - 1))}]
 
-# Grid points whose group stands clear of the macros, halos and pin room
+# Check that a group at x, y stands clear of the macros and their halos
+proc group_clear {x y} {
+  global core keepouts group_width dbu
+  set row_height [expr {round(0.27 * $dbu)}]
+  if {$x < [$core xMin] || $x + $group_width > [$core xMax]} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x_low y_low x_high y_high
+    if {$x < $x_high && $x + $group_width > $x_low && $y < $y_high && $y + $row_height > $y_low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Slide a blocked group along its row, a site at a time west then east,
+# to the nearest clear place within reach, so that narrow strips such as
+# the input channel beside the column buffer get a group too (run b-3).
+# A slid group keeps a whole pitch from every other group.
+proc slide {x y reach others} {
+  global dbu
+  set site [expr {round(0.054 * $dbu)}]
+  for {set shift $site} {$shift <= $reach} {incr shift $site} {
+    foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
+      if {![group_clear $candidate $y]} {
+        continue
+      }
+      set apart 1
+      foreach point $others {
+        if {hypot($candidate - [lindex $point 0], $y - [lindex $point 1]) < 2 * $reach} {
+          set apart 0
+          break
+        }
+      }
+      if {$apart} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# Grid points whose group stands clear of the macros, halos and pin room,
+# with the blocked ones slid where they can be
 proc spare_points {pitch} {
   global core keepouts group_width dbu
   set width [expr {[$core xMax] - [$core xMin]}]
@@ -49,23 +93,31 @@ proc spare_points {pitch} {
   set columns [expr {max(1, round(double($width) / $dbu / $pitch))}]
   set rows [expr {max(1, round(double($height) / $dbu / $pitch))}]
   set row_height [expr {round(0.27 * $dbu)}]
-  set points {}
+  set nodes {}
+  set fixed {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {[$core xMin] + round(($column + 0.5) * $width / $columns) - $group_width / 2}]
       set y [expr {[$core yMin] + round(($row + 0.5) * $height / $rows)}]
       set y [expr {$y - $y % $row_height}]
-      set clear 1
-      foreach box $keepouts {
-        lassign $box x_low y_low x_high y_high
-        if {$x < $x_high && $x + $group_width > $x_low && $y < $y_high && $y + $row_height > $y_low} {
-          set clear 0
-          break
-        }
+      lappend nodes [list $x $y]
+      if {[group_clear $x $y]} {
+        lappend fixed [list $x $y]
       }
-      if {$clear} {
-        lappend points [list $x $y]
-      }
+    }
+  }
+  set points {}
+  set slid {}
+  foreach node $nodes {
+    lassign $node x y
+    if {[group_clear $x $y]} {
+      lappend points $node
+      continue
+    }
+    set moved [slide $x $y [expr {round($pitch * $dbu / 2)}] [concat $fixed $slid]]
+    if {$moved ne ""} {
+      lappend points [list $moved $y]
+      lappend slid [list $moved $y]
     }
   }
   return $points

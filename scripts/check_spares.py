@@ -39,8 +39,10 @@ SHARE_MAX = 0.015
 REACH = 1.5
 GAP = 0.75
 
-# The flow keeps every group this far from a macro
+# The flow keeps every group this far from a macro, and slides a blocked
+# group along its row by whole sites
 KEEPOUT = 3.0
+SITE = 0.054
 SAMPLE_STEP = 0.5
 
 # Print at most this many failures of one check
@@ -343,6 +345,24 @@ def far_regions(points, size=5.0):
     return regions
 
 
+def slide(west, y, group, row_height, core, blocks, keepout, reach, site, others):
+    """The flow moves a blocked group along its row, a site at a time west then east, to the nearest clear place
+    a whole pitch from every other group."""
+    for shift in range(site, reach + 1, site):
+        for candidate in (west - shift, west + shift):
+            if group_clear(candidate, y, group, row_height, core, blocks, keepout) and all(
+                    math.hypot(candidate - x, y - other_y) >= 2 * reach for x, other_y in others):
+                return candidate
+    return None
+
+
+def group_clear(x, y, group, row_height, core, blocks, keepout):
+    if x < core[0] or x + group > core[2]:
+        return False
+    return not any(x < b[2] + keepout and x + group > b[0] - keepout and y < b[3] + keepout
+                   and y + row_height > b[1] - keepout for b in blocks)
+
+
 def check_grid(context, centres):
     """Every point of the grid where a group stands clear of the macros holds one, and no group stands elsewhere."""
     design = context.design
@@ -357,16 +377,23 @@ def check_grid(context, centres):
     group = round(group_width(context) * dbu)
     keepout = round(KEEPOUT * dbu)
     blocks = [floorplan.component_box(design, context.lef, c) for c in floorplan.macros(design, context.lef).values()]
-    nodes = []
+    grid = []
     for row in range(rows):
         y = core[1] + round((row + 0.5) * height / rows)
         y -= y % row_height
         for column in range(columns):
-            x = core[0] + round((column + 0.5) * width / columns)
-            box = (x - group // 2, y, x + group - group // 2, y + row_height)
-            if not any(box[0] < b[2] + keepout and box[2] > b[0] - keepout and box[1] < b[3] + keepout
-                       and box[3] > b[1] - keepout for b in blocks):
-                nodes.append((x / dbu, (y + row_height / 2) / dbu))
+            grid.append((core[0] + round((column + 0.5) * width / columns) - group // 2, y))
+    fixed = [(x, y) for x, y in grid if group_clear(x, y, group, row_height, core, blocks, keepout)]
+    nodes = []
+    slid = []
+    for x, y in grid:
+        if not group_clear(x, y, group, row_height, core, blocks, keepout):
+            x = slide(x, y, group, row_height, core, blocks, keepout, round(pitch * dbu / 2), round(SITE * dbu),
+                      fixed + slid)
+            if x is None:
+                continue
+            slid.append((x, y))
+        nodes.append(((x + group // 2) / dbu, (y + row_height / 2) / dbu))
     failures = []
     taken = {}
     for x, y in nodes:
