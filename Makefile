@@ -60,7 +60,7 @@ final-picture: $(BUILD)/6_final.png
 # releases and set by a speed grade, kept in a file whose content the
 # stamps below include
 FLOW_SETTING_NAMES := QEP_CORE_PERIOD_PS QEP_RING_PERIOD_PS QEP_ECO_SETUP_MARGIN QEP_OUTLINE QEP_FLOORPLAN \
-	QEP_SPARES QEP_MACRO_HOLD_MARGIN
+	QEP_SPARES QEP_MACRO_HOLD_MARGIN QEP_HOLD_MARGIN
 FLOW_SETTINGS := $(BUILD)/flow_settings.txt
 
 .PHONY: flow-settings
@@ -389,9 +389,9 @@ QEP_B_STAMPS := $(QEP_B)/b_stamps
 QEP_B_SOURCES := $(QEP_B)/src
 qep_b_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(QEP_B)/design.json"))["files"]))')
 
-# B's outline, macro and pin plan, spare cells, and the hold margin that
-# its macro pins take in repair
-QEP_B_SWITCHES ?= QEP_OUTLINE="200.448 160.380" QEP_FLOORPLAN=b QEP_SPARES=1 QEP_MACRO_HOLD_MARGIN=8
+# B's outline, macro and pin plan, spare cells, and the hold margins that
+# its macro pins and its routed repairs take
+QEP_B_SWITCHES ?= QEP_OUTLINE="200.448 160.380" QEP_FLOORPLAN=b QEP_SPARES=1 QEP_MACRO_HOLD_MARGIN=8 QEP_HOLD_MARGIN=12
 QEP_B_SETTINGS = BUILD=$(QEP_B) RTL_FILES="$(qep_b_rtl_files)" $(QEP_B_SWITCHES)
 
 .PHONY: b b-sources b-gpl b-place b-cts b-groute b-route b-picture b-gpl-picture b-equivalence-gpl b-early \
@@ -449,7 +449,7 @@ b-equivalence-gpl: $(QEP_B)/design.json
 	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) equivalence
 
 # hand-off views of B, named after their own run
-VIEWS_RUN_B ?= b-4
+VIEWS_RUN_B ?= b-5
 QEP_B_VIEWS = VIEWS_DIR=$(QEP_B)/views VIEWS_RUN=$(VIEWS_RUN_B) VIEWS_COMMITTED=views/b
 
 b-views: $(QEP_B)/design.json

@@ -282,12 +282,12 @@ Macros along the north edge    16 columns of 8.36 um (8 column-buffer, 4 delay-c
 
 Release 1.0's regions along x (column buffer 105 um, grid 110 um, output 48 um) do not fit into 200 um. B therefore puts the delay channels and the output buffer beside the column buffer on the north edge, and the grid in the band, which is now 76.38 um tall, and in the east below the macros.
 
-The scan netlist of B, with the row counts, measured 9,320 um2 of cells and 7,491 um2 of macros at the floorplan of run b-1, which is 52.3% of the outline. With the 75.2 um2 of spare cells it is 52.5%.
+The scan netlist of B, with the row counts, measured 9,320 um2 of cells and 7,491 um2 of macros at the floorplan of run b-1, which is 52.3% of the outline. With the 72.7 um2 of spare cells of run b-4 it is 52.5%.
 
 Region plan
 ^^^^^^^^^^^
 
-The table gives the regions as built in run b-2.
+The table gives the regions as built in runs b-2 to b-4, which share the macro and pin places.
 
 ======================== ==========================================================================================
 Region (x, um)           Contents
@@ -316,14 +316,14 @@ Clock plan of B
 
 B's macro trunks run from the clock pin on the south edge to the north edge, about 130 um. The sign-off's extraction gives long trunk wires more delay than the flow's, and in the 1.2 GHz grade this took 4 to 5 ps of hold from the write-data pins of the register files (run record Speed grade 1.2 GHz: closure by class, section Hold at FF: the flow and the sign-off). B therefore repairs hold at the macros' data pins to a wider margin. The setting ``QEP_MACRO_HOLD_MARGIN`` (8 ps) is added to the 8 ps of hold uncertainty on the macro clock pins in the repair stages only, so that hold at FF in the sign-off, which times with the constraints' 8 ps, comes out at +8 ps or more.
 
-The active configuration registers sit behind their own clock gate (``u_cfg.u_active_gate``). In the release and the grade they were clocked about 20 ps after the registers they drive. On B's first clock tree, at the clock tree stage of run b-2 (slow corner, late), the 875 active registers launch at 269.6 to 289.7 ps and their 3,803 capture registers take the edge at 268.1 to 291.4 ps, a mean skew of -1.1 ps over 3,830 paths, from -17.9 to +19.8 ps. The branch of the active set must come within 10 ps of the registers it drives.
+The active configuration registers sit behind their own clock gate (``u_cfg.u_active_gate``). In the release and the grade they were clocked about 20 ps after the registers they drive. B places the gate with the placer and lets the tree builder balance its branch against the rest of the tree, and the branch must come within 10 ps of the registers it drives. ``make active-set-skew`` gives, for every path from the active set, the late clock arrivals at the slow corner at launch and capture, and the run record Derivative B gives the figures of B's routed layout beside those of release 1.0.
 
 Scan is that of the releases: 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, stitched after global placement and ordered again by clock leaf once the tree is built. The restitch carries the 1.2 GHz grade's two fixes. It follows the inverter pairs that repair puts into a chain, and it puts back a scan output buffer that repair removed. Both are in the restitch shared by every layout, and the release layouts never trigger them.
 
 Spare cells
 ^^^^^^^^^^^
 
-Sixty groups of spare cells stand on a 17.25 um grid over the logic area, the band and the east included. A grid point whose group would fall inside a macro, its halo or within 3 um of them is skipped. Each group is one row of eleven cells:
+The spare cells stand in groups on a regular grid over the logic area, the band and the east included. The pitch is the largest, in steps of 0.25 um, that gives one spare gate or flop for every hundred cells at global placement. A group whose grid point falls inside a macro, its halo or within 3 um of them slides along its row to the nearest clear place within half a pitch that is a pitch from every other group, and is left out if there is none. The input channel beside the column buffer's sets holds groups in that way. Run b-4 has 58 groups on a 19.0 um grid. Each group is one row of eleven cells:
 
 ======================================================================================================== ==========================================================================
 Cells, west to east                                                                                      Connections
@@ -333,9 +333,9 @@ Cells, west to east                                                             
 ``SDFHx1``                                                                                               clock from ``core_clk``, data, scan input and scan enable low, output open
 ======================================================================================================== ==========================================================================
 
-That is 600 spare gates and flops, 1.1% of the 52,841 logic cells that synthesis gives B, in 75.2 um2 (run b-1). The gates and the tie cells are marked dont-touch, so that no repair removes or sizes them. The flops are left unmarked, because a marked flop stops the tree builder. They take ``core_clk`` as any register does, so the tree gives each a nearby leaf, and they are kept out of the scan chains, because the stitch and the restitch skip them by name. The spares are placed after global placement and before the scan stitch.
+That is 580 spare gates and flops, 1.1% of the 52,841 logic cells that synthesis gives B, in 72.7 um2 (run b-4). The gates and the tie cells are marked dont-touch, so that no repair removes or sizes them. The flops are left unmarked, because a marked flop stops the tree builder. They take ``core_clk`` as any register does, so the tree gives each a nearby leaf, and they are kept out of the scan chains, because the stitch and the restitch skip them by name. The spares are placed after global placement and before the scan stitch.
 
-The first layout with spares, run b-1 at global placement, passed the sign-off's ``structure``, ``equiv`` and ``rtl`` checks (6 of 6, 6 of 6 and 7 of 7 items, with 414 of 43,576 compare points resting on random cycles), the equivalence check of the stitched netlist with the RTL, and the scan shift simulation of the 16 chains before the flow went on, and B's sign-off configuration needed no allowance for them.
+The first layout with spares, run b-1 at global placement (60 groups on a 17.25 um grid, before groups could slide), passed the sign-off's ``structure``, ``equiv`` and ``rtl`` checks (6 of 6, 6 of 6 and 7 of 7 items, with 414 of 43,576 compare points resting on random cycles), the equivalence check of the stitched netlist with the RTL, and the scan shift simulation of the 16 chains before the flow went on, and B's sign-off configuration needed no allowance for them.
 
 Two instances in the column
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -65,9 +65,8 @@ proc time_extracted {spef} {
 }
 
 # Worst slacks and limit violations at both corners. Hold must keep the
-# margin that the routing stages aim for, because hold inside the block
-# times a few ps worse once the chip times it flat with its neighbours.
-set hold_margin 10.0
+# margin that the routing stages aim for.
+set hold_margin $routed_hold_margin
 
 # A speed grade can ask for setup slack in hand as well, for the
 # difference between this extraction and the sign-off's. The releases ask

@@ -23,16 +23,14 @@ if {$step eq "global"} {
     -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
   puts "global route: routed without overflow"
 
-  # Repair on the global routes and update them. Hold gets 10 ps of
-  # margin, because hold inside a block times a few ps worse once the
-  # chip times it flat with its neighbours.
+  # Repair on the global routes and update them, hold to the routed margin
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 20
-  repair_hold 10
+  repair_hold $routed_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion.rpt
   check_placement -verbose

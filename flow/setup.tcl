@@ -53,19 +53,35 @@ proc repair_hold {margin} {
   set_dont_use $::hold_cells
 }
 
+# Hold margin of the repairs on global routes and on the extracted
+# routes, because hold inside a block times a few ps worse once the chip
+# times it flat with its neighbours. Derivative B takes 2 ps more, because
+# its sign-off read register-to-register hold 2.1 ps under the flow's
+# (run b-3), and its target is +8 ps at the sign-off.
+set routed_hold_margin 10.0
+if {[info exists ::env(QEP_HOLD_MARGIN)] && $::env(QEP_HOLD_MARGIN) ne ""} {
+  set routed_hold_margin $::env(QEP_HOLD_MARGIN)
+}
+
 # Derivative B's macro clock trunks are long, and the sign-off's extraction
 # gives their wires more delay than the flow's, which takes hold slack from
 # the macros' data pins. Repair those pins to a wider margin there: the
-# constraints' 8 ps of hold uncertainty plus this setting, on the macros'
-# clock pins. The releases and the grade leave it unset.
+# constraints' 8 ps of hold uncertainty plus this setting, on every clock
+# pin of the macros, the register files' write clocks included, which the
+# register clock pins of the timer leave out (run b-4). The releases and
+# the grade leave it unset.
 proc hold_margin_at_macros {} {
   if {![info exists ::env(QEP_MACRO_HOLD_MARGIN)] || $::env(QEP_MACRO_HOLD_MARGIN) eq ""} {
     return
   }
   set pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
-      lappend pins $pin
+  foreach master $::macro_masters {
+    foreach cell [get_cells -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+          lappend pins $pin
+        }
+      }
     }
   }
   set_clock_uncertainty -hold [expr {8.0 + $::env(QEP_MACRO_HOLD_MARGIN)}] $pins
