@@ -732,16 +732,21 @@ RUN_COMMIT ?=
 DOCS_SCRATCH ?= build/docs/$(or $(RUN),unnamed)
 DOCS_OUT ?= doc/generated
 
+# A layout with spare cells names its spare list, and one that must show
+# north-south buses sets BUS_SPANS for the y ranges. The releases set neither.
+RUN_SPARES ?=
+BUS_SPANS ?=
+
 .PHONY: integration-docs integration-docs-bad
 
 integration-docs:
 	@test -n "$(RUN)" || { echo "integration docs: name the run, as in make integration-docs RUN=signoff-4"; exit 1; }
 	@mkdir -p $(DOCS_SCRATCH)
 	@echo "integration docs: bus slack and port clocks of $(RUN_LAYOUT)/$(RUN_FINAL).odb"
-	@$(MAKE) --no-print-directory bus-plan BUS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
+	@$(MAKE) --no-print-directory bus-plan BUS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb BUS_SPANS=$(BUS_SPANS) \
 		BUS_REPORT=$(DOCS_SCRATCH)/bus_slack.rpt CHECKS=$(DOCS_SCRATCH)
 	@$(MAKE) --no-print-directory bus-plan BUS_LIST=scripts/ring_ports.tcl BUS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
-		BUS_REPORT=$(DOCS_SCRATCH)/ring_slack.rpt CHECKS=$(DOCS_SCRATCH)/ring
+		BUS_SPANS=$(BUS_SPANS) BUS_REPORT=$(DOCS_SCRATCH)/ring_slack.rpt CHECKS=$(DOCS_SCRATCH)/ring
 	@$(MAKE) --no-print-directory check-port-clocks PORT_CLOCKS_DATABASE=$(RUN_LAYOUT)/$(RUN_FINAL).odb \
 		PORT_CLOCKS_REPORT=$(DOCS_SCRATCH)/port_clocks.rpt CHECKS=$(DOCS_SCRATCH)
 	@echo "integration docs: band and layer check of $(RUN_LAYOUT)/$(RUN_FINAL).def"
@@ -750,7 +755,7 @@ integration-docs:
 	@python3 scripts/integration_figures.py --run $(RUN) $(if $(RUN_COMMIT),--commit $(RUN_COMMIT)) \
 		--layout $(RUN_LAYOUT) --final $(RUN_FINAL) --signoff $(RUN_SIGNOFF) --bus-report $(DOCS_SCRATCH)/bus_slack.rpt \
 		--port-clocks $(DOCS_SCRATCH)/port_clocks.rpt --band-log $(DOCS_SCRATCH)/bands.log \
-		--ring-report $(DOCS_SCRATCH)/ring_slack.rpt --out $(DOCS_OUT)
+		--ring-report $(DOCS_SCRATCH)/ring_slack.rpt $(if $(RUN_SPARES),--spares $(RUN_SPARES)) --out $(DOCS_OUT)
 
 # The generator must refuse a sign-off report of another layout, and one
 # without its IR check

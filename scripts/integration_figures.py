@@ -160,6 +160,14 @@ def layout_of_report(report, def_path):
     for name, digest in judged:
         if os.path.normpath(name) == os.path.normpath(def_path):
             return digest
+
+    # The report names its inputs from the folder that the sign-off ran in,
+    # so a layout read from elsewhere is matched on its folder and file name.
+    tail = os.path.join(*os.path.normpath(def_path).split(os.sep)[-2:])
+    near = [digest for name, digest in judged
+            if os.path.normpath(name) == tail or os.path.normpath(name).endswith(os.sep + tail)]
+    if len(near) == 1:
+        return near[0]
     if len(judged) != 1:
         fail(f"the sign-off report names {len(judged)} DEF files among its inputs, and none is {def_path}")
     return judged[0][1]
@@ -644,6 +652,8 @@ def clock_tables(report, port_clocks_path, run):
 # Bus slack
 
 BUS_ROW = re.compile(r"^(.{16}) (.{42}) +(\d+) +([-+]\d+\.\d) +(\d+)-(\d+) +(\d+)-(\d+) +(\d+)  (.+)$")
+BUS_SPAN_ROW = re.compile(r"^(.{16}) (.{42}) +(\d+) +([-+]\d+\.\d) +(\d+)-(\d+) +(\d+)-(\d+) +(\d+)-(\d+) +(\d+)-(\d+)"
+                          r" +(\d+) +(\d+)  (.+)$")
 
 
 def tcl_words(text):
@@ -717,23 +727,32 @@ def read_bus_report(path):
     rows = []
     table = text.split("\nWorst path of each hop")[0]
     for line in table.splitlines():
-        match = BUS_ROW.match(line)
+        spans = BUS_SPAN_ROW.match(line)
+        match = spans or BUS_ROW.match(line)
         if match:
-            bus, hop, endpoints, slack, x1, x2, x3, x4, length, layers = match.groups()
+            fields = list(match.groups())
+            bus, hop, endpoints, slack, x1, x2, x3, x4 = fields[:8]
+            length, layers = fields[-2:]
             shares = {}
             for part in layers.split(", "):
                 layer_match = re.match(r"^(\S+) (\d+)%$", part)
                 if not layer_match:
                     fail(f"{path}: cannot read the layers of {bus.strip()}, {hop.strip()}: {layers}")
                 shares[layer_match.group(1)] = int(layer_match.group(2))
-            rows.append({"bus": bus.strip(), "hop": hop.strip(), "endpoints": int(endpoints), "slack": float(slack),
-                         "start": (int(x1), int(x2)), "end": (int(x3), int(x4)), "length": int(length),
-                         "layers": shares})
+            row = {"bus": bus.strip(), "hop": hop.strip(), "endpoints": int(endpoints), "slack": float(slack),
+                   "start": (int(x1), int(x2)), "end": (int(x3), int(x4)), "length": int(length),
+                   "layers": shares}
+            if spans:
+                y1, y2, y3, y4, longest = (int(value) for value in fields[8:13])
+                row.update({"start_y": (y1, y2), "end_y": (y3, y4), "span": longest})
+            rows.append(row)
         elif line and line[0].isupper() and not line.startswith(("Bus ", "Worst", "Database", "Paths", "Start",
                                                                     "each")):
             fail(f"{path}: cannot read the line {line!r}")
     if not rows:
         fail(f"{path} lists no hop")
+    if len({"span" in row for row in rows}) != 1:
+        fail(f"{path} gives the y ranges of some hops only")
     return rows, database.group(1), database.group(2)
 
 
@@ -805,6 +824,9 @@ def bus_tables(design, bus_list_path, bus_report_path, run):
     dbu = design["dbu"]
     width = um(design["die"][2] - design["die"][0], dbu)
     third = width / 3
+    height = um(design["die"][3] - design["die"][1], dbu)
+    third_y = height / 3
+    with_y = "span" in measured[0]
 
     long_rows = []
     short_rows = []
@@ -824,17 +846,40 @@ def bus_tables(design, bus_list_path, bus_report_path, run):
         source = facts["from"]
         if ends[first]["from"] != ("cells", "."):
             source += ", " + plural(*end_count(design, ends[first]["from"]))
-        row = [name, facts["width"],
-               f"{source} at x {span_text(hops[first]['start'])}",
-               f"{facts['to']}, {plural(hops[last]['endpoints'], 'endpoints')} at x {span_text(hops[last]['end'])}",
-               station_text(design, name), f"{low} to {high} ({span})", combined_layers(hops),
-               f"{worst['slack']:+.1f}"]
-        (long_rows if span > third else short_rows).append(row)
+        if not with_y:
+            row = [name, facts["width"],
+                   f"{source} at x {span_text(hops[first]['start'])}",
+                   f"{facts['to']}, {plural(hops[last]['endpoints'], 'endpoints')} at x "
+                   f"{span_text(hops[last]['end'])}",
+                   station_text(design, name), f"{low} to {high} ({span})", combined_layers(hops),
+                   f"{worst['slack']:+.1f}"]
+            (long_rows if span > third else short_rows).append(row)
+            continue
 
-    header = ["Bus", "Width (bits)", "From", "To", "Stations", "Span, x (um)", "Layers", "Worst slack (ps)"]
-    widths = [10, 10, 17, 17, 16, 10, 12, 8]
-    text = [f"In run {run} the block is {width:.1f} um wide, so a bus spans over a third of it when its ends lie "
-            f"more than {third:.1f} um apart. Of the {len(names)} buses, {len(long_rows)} do.", ""]
+        # y extent and longest span, when the report gives them
+        low_y = min(min(hop["start_y"][0], hop["end_y"][0]) for hop in hops)
+        high_y = max(max(hop["start_y"][1], hop["end_y"][1]) for hop in hops)
+        span_y = high_y - low_y
+        row = [name, facts["width"],
+               f"{source} at x {span_text(hops[first]['start'])}, y {span_text(hops[first]['start_y'])}",
+               f"{facts['to']}, {plural(hops[last]['endpoints'], 'endpoints')} at x {span_text(hops[last]['end'])}, "
+               f"y {span_text(hops[last]['end_y'])}",
+               station_text(design, name), f"{low} to {high} ({span})", f"{low_y} to {high_y} ({span_y})",
+               str(max(hop["span"] for hop in hops)), combined_layers(hops), f"{worst['slack']:+.1f}"]
+        (long_rows if span > third or span_y > third_y else short_rows).append(row)
+
+    if with_y:
+        header = ["Bus", "Width (bits)", "From", "To", "Stations", "Span, x (um)", "Span, y (um)",
+                  "Longest start to end (um)", "Layers", "Worst slack (ps)"]
+        widths = [9, 9, 15, 15, 14, 8, 8, 7, 10, 7]
+        text = [f"In run {run} the block is {width:.1f} um wide and {height:.1f} um tall, so a bus spans over a "
+                f"third of it when its ends lie more than {third:.1f} um apart in x or more than {third_y:.1f} um "
+                f"apart in y. Of the {len(names)} buses, {len(long_rows)} do.", ""]
+    else:
+        header = ["Bus", "Width (bits)", "From", "To", "Stations", "Span, x (um)", "Layers", "Worst slack (ps)"]
+        widths = [10, 10, 17, 17, 16, 10, 12, 8]
+        text = [f"In run {run} the block is {width:.1f} um wide, so a bus spans over a third of it when its ends lie "
+                f"more than {third:.1f} um apart. Of the {len(names)} buses, {len(long_rows)} do.", ""]
     text += list_table(f"Buses that span over a third of the block, run {run}", header, long_rows, widths)
     if short_rows:
         text += list_table(f"Shorter buses, run {run}", header, short_rows, widths)
@@ -842,6 +887,10 @@ def bus_tables(design, bus_list_path, bus_report_path, run):
              f"routed layout (``{os.path.basename(database)}``, {short_parasitics(parasitics)}). Layers are the "
              f"share of each layer in the routed length of the nets on the worst path to every endpoint, weighted "
              f"over the hops by their length.", ""]
+    if with_y:
+        text[-2] += (" The longest start to end is the greatest Manhattan distance between the startpoint and the "
+                     "endpoint of one path, over the worst path to every endpoint of the bus, measured between the "
+                     "centres of the registers, macros and pins.")
 
     tightest = min(measured, key=lambda hop: hop["slack"])
     text += [f"The tightest hop of run {run} is {tightest['bus'].lower()}, {tightest['hop']}, at "
@@ -849,20 +898,30 @@ def bus_tables(design, bus_list_path, bus_report_path, run):
     long_hops = [hop for hop in measured if hop["bus"] in [row[0] for row in long_rows]]
     if long_hops:
         tightest_long = min(long_hops, key=lambda hop: hop["slack"])
+    if long_hops and not (with_y and tightest_long is tightest):
         text[-1] += (f" Of the buses over a third of the block, the tightest is {tightest_long['bus'].lower()}, "
                      f"{tightest_long['hop']}, at {tightest_long['slack']:+.1f} ps.")
     text += [""]
 
     hop_rows = []
     for row in measured:
-        hop_rows.append([row["bus"], row["hop"], thousands(row["endpoints"]), f"{row['slack']:+.1f}",
-                         span_text(row["start"]), span_text(row["end"]),
-                         thousands(row["length"]),
-                         ", ".join(f"{layer} {share}%" for layer, share in row["layers"].items())])
-    hops_text = list_table(f"Every hop of every bus, run {run}",
-                           ["Bus", "Hop", "Endpoints", "Slack (ps)", "Start x (um)", "End x (um)",
-                            "Routed length (um)", "Layers"],
-                           hop_rows, [12, 24, 9, 8, 9, 9, 8, 21])
+        cells = [row["bus"], row["hop"], thousands(row["endpoints"]), f"{row['slack']:+.1f}",
+                 span_text(row["start"]), span_text(row["end"])]
+        if with_y:
+            cells += [span_text(row["start_y"]), span_text(row["end_y"]), str(row["span"])]
+        hop_rows.append(cells + [thousands(row["length"]),
+                                 ", ".join(f"{layer} {share}%" for layer, share in row["layers"].items())])
+    if with_y:
+        hops_text = list_table(f"Every hop of every bus, run {run}",
+                               ["Bus", "Hop", "Endpoints", "Slack (ps)", "Start x (um)", "End x (um)",
+                                "Start y (um)", "End y (um)", "Longest start to end (um)", "Routed length (um)",
+                                "Layers"],
+                               hop_rows, [10, 20, 8, 7, 8, 8, 8, 8, 8, 8, 17])
+    else:
+        hops_text = list_table(f"Every hop of every bus, run {run}",
+                               ["Bus", "Hop", "Endpoints", "Slack (ps)", "Start x (um)", "End x (um)",
+                                "Routed length (um)", "Layers"],
+                               hop_rows, [12, 24, 9, 8, 9, 9, 8, 21])
     summary = {"long": [row[0] for row in long_rows], "measured": measured}
     return text, hops_text, summary
 
@@ -987,6 +1046,176 @@ def ir_tables(report, drops, notes, run):
     return text
 
 
+# Spare cells
+
+SPARE_GROUP = re.compile(r"^group (\S+) [-\d.]+ [-\d.]+$")
+SPARE_CELL = re.compile(r"^\s+(\S+) (\S+)$")
+COMPONENT_LINE = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+LOGIC_CELLS = re.compile(r"^logic_cells\s+(\d+)$", re.M)
+
+
+def read_spares(path):
+    groups = []
+    for number, line in enumerate(read_text(path, "spare list").splitlines(), 1):
+        group = SPARE_GROUP.match(line)
+        cell = SPARE_CELL.match(line)
+        if group:
+            groups.append({"name": group.group(1), "cells": []})
+        elif cell and groups:
+            groups[-1]["cells"].append((cell.group(1), cell.group(2)))
+        elif line.strip():
+            fail(f"{path}, line {number}: cannot read {line!r}")
+    if not groups:
+        fail(f"{path} lists no spare group")
+    return groups
+
+
+# Nets on the clock pins of the given flops, with the instance or pin that
+# drives each. Only the connections ahead of the first '+' of a net count.
+def clock_drivers(def_path, flops):
+    drivers = {}
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                break
+        net = None
+        connections = []
+        collecting = False
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END":
+                words = ["-", None]
+            if words[0] == "-":
+                for inst, pin in connections:
+                    if pin == "CLK" and inst in flops:
+                        sources = [(other, other_pin) for other, other_pin in connections if other_pin != "CLK"]
+                        if len(sources) != 1:
+                            fail(f"the clock net {net} of {inst} has {len(sources)} drivers in the DEF")
+                        drivers[inst] = (net, sources[0])
+                if words[1] is None:
+                    break
+                net = words[1].replace("\\", "")
+                connections = []
+                collecting = True
+                words = words[2:]
+            if not collecting:
+                continue
+            i = 0
+            while i < len(words):
+                if words[i] in ("+", ";"):
+                    collecting = False
+                    break
+                if words[i] == "(" and i + 3 < len(words) and words[i + 3] == ")":
+                    connections.append((words[i + 1].replace("\\", ""), words[i + 2]))
+                    i += 4
+                else:
+                    i += 1
+    missing = sorted(set(flops) - set(drivers))
+    if missing:
+        fail(f"the DEF connects no clock net to {', '.join(missing[:3])}")
+    return drivers
+
+
+def component_places(def_path, names):
+    places = {}
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                break
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                break
+            match = COMPONENT_LINE.match(line)
+            if match and match.group(1).replace("\\", "") in names:
+                places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return places
+
+
+def spare_tables(design, def_path, spares_path, logic_cells_path, run):
+    dbu = design["dbu"]
+    groups = read_spares(spares_path)
+    logic = LOGIC_CELLS.search(read_text(logic_cells_path, "logic cell count"))
+    if not logic:
+        fail(f"{logic_cells_path} gives no logic_cells line")
+    logic = int(logic.group(1))
+
+    # check every group against the first, by kind of cell
+    def kinds(group):
+        return [(name[len(group["name"]) + 1:], master) for name, master in group["cells"]]
+    makeup = kinds(groups[0])
+    for group in groups:
+        if any(not name.startswith(group["name"] + "_") for name, _ in group["cells"]):
+            fail(f"a cell of {group['name']} in {spares_path} is not named after its group")
+        if kinds(group) != makeup:
+            fail(f"{group['name']} holds other cells than {groups[0]['name']}")
+    ties = [kind for kind, master in makeup if master.startswith("TIE")]
+    flops = [kind for kind, master in makeup if REGISTER_MASTER.match(master)]
+    if len(ties) != 1 or len(flops) != 1:
+        fail(f"a spare group holds {len(ties)} tie cells and {len(flops)} flops, not one of each")
+    flop_kind = flops[0]
+
+    # find every cell in the routed DEF, with its master, and the flops' clock leaves
+    say(f"reading the clock nets of {len(groups)} spare flops in {def_path}")
+    flop_names = {f"{group['name']}_{flop_kind}" for group in groups}
+    drivers = clock_drivers(def_path, flop_names)
+    wanted = {name for group in groups for name, _ in group["cells"]}
+    wanted |= {source for _, (source, _) in drivers.values()}
+    places = component_places(def_path, wanted)
+    for group in groups:
+        for name, master in group["cells"]:
+            if name not in places:
+                fail(f"the spare cell {name} is not in the routed DEF")
+            if places[name][0] != master:
+                fail(f"the spare cell {name} is a {places[name][0]} in the routed DEF, not a {master}")
+
+    rows = []
+    distances = []
+    for group in groups:
+        first = places[group["cells"][0][0]]
+        xs = [places[name][1] for name, _ in group["cells"]]
+        ys = [places[name][2] for name, _ in group["cells"]]
+        flop = f"{group['name']}_{flop_kind}"
+        net, (source, pin) = drivers[flop]
+        if source == "PIN":
+            leaf = f"pin ``{pin}``"
+            distance = ""
+        else:
+            leaf = f"``{source}``"
+            _, x, y = places[source]
+            distances.append(um(abs(x - places[flop][1]) + abs(y - places[flop][2]), dbu))
+            distance = f"{distances[-1]:.1f}"
+        rows.append([f"``{group['name']}``", f"{um(first[1], dbu):.3f}", f"{um(first[2], dbu):.3f}",
+                     str(len(group["cells"])), f"{um(min(xs), dbu):.3f} to {um(max(xs), dbu):.3f}",
+                     f"{um(min(ys), dbu):.3f} to {um(max(ys), dbu):.3f}", leaf, distance])
+
+    cells = len(groups) * len(makeup)
+    used = len(groups) * (len(makeup) - 1)
+    leaves = {drivers[flop][1][0] for flop in flop_names}
+    text = [f"Run {run} holds {len(groups)} groups of spare cells, {cells:,} cells in all. Each group holds a tie "
+            f"cell, {len(makeup) - 2} gates and a scan flop. The {used:,} gates and flops are "
+            f"{100 * used / logic:.1f}% of the {logic:,} logic cells that synthesis gives the block, and with the "
+            f"tie cells the spares are {100 * cells / logic:.1f}%.", ""]
+    text += list_table(f"Cells of every spare group, as listed west to east, run {run}",
+                       ["Cell", "Master", "In the block"],
+                       [[f"``spare_NN_{kind}``", master, str(len(groups))] for kind, master in makeup],
+                       [30, 40, 30])
+    text += [f"The place of a group is the origin of its first cell, the tie cell, in the routed DEF "
+             f"(``{os.path.basename(def_path)}``), in um. Legalization moves the cells of a group apart, so the "
+             f"table also gives the range of their origins. Groups and cells come from the spare list "
+             f"``{os.path.basename(spares_path)}`` and are checked against the DEF.", ""]
+    if distances:
+        text += [f"Every spare flop takes its clock from a leaf of the tree, {len(leaves)} leaves for "
+                 f"{len(flop_names)} flops. The leaf buffer lies at most {max(distances):.1f} um from its flop "
+                 f"(mean {sum(distances) / len(distances):.1f} um), measured between the cells' origins.", ""]
+    text += list_table(f"Spare groups by place, run {run}",
+                       ["Group", "x (um)", "y (um)", "Cells", "Cell origins, x (um)", "Cell origins, y (um)",
+                        "Clock leaf of the flop", "Leaf to flop (um)"],
+                       rows, [10, 9, 9, 6, 16, 16, 24, 10])
+    return text
+
+
 # Run
 
 def run_text(report, run, commit):
@@ -1045,6 +1274,7 @@ def main():
     parser.add_argument("--port-clocks", required=True, help="port-register clock report on the run's database")
     parser.add_argument("--band-log", required=True, help="log of the band and layer check on the run's DEF")
     parser.add_argument("--ring-report", required=True, help="bus check report of the ring ports on the run's database")
+    parser.add_argument("--spares", default="", help="spare list of the layout, for the table of spare cells")
     parser.add_argument("--runs-table", default="runs/runs.rst")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     args = parser.parse_args()
@@ -1087,6 +1317,9 @@ def main():
         outputs["bus_hops.rst"] = hops
         outputs["sram_views.rst"] = sram_tables(report, drops, bus_summary, args.run)
         say(f"buses over a third of the block: {', '.join(bus_summary['long'])}")
+        if args.spares:
+            outputs["spares.rst"] = spare_tables(design, def_path, args.spares,
+                                                 os.path.join(args.layout, "1_logic_cells.txt"), args.run)
 
         # write every file, or none
         os.makedirs(args.out, exist_ok=True)
