@@ -134,7 +134,7 @@ Figures that rest on the SRAMs' typical views
 Spare cells
 -----------
 
-B carries 60 groups of spare cells for metal-only changes (Mangaia-QEP specification, section Derivative B). They are ordinary instances of the block's netlist and views, named ``spare_NN_kind``, with the gates' inputs tied low and their outputs open, and the flops on ``core_clk`` outside the scan chains. You need to do nothing for them at the chip. The table lists every group with the cells of its row and its place in the block's own coordinates. In the lower instance, the row of a group at y lies between 160.11 - y and 160.38 - y.
+B carries 58 groups of spare cells for metal-only changes (Mangaia-QEP specification, section Derivative B). They are ordinary instances of the block's netlist and views, named ``spare_NN_kind``, with the gates' inputs tied low and their outputs open, and the flops on ``core_clk`` outside the scan chains. You need to do nothing for them at the chip. The table lists every group with the cells of its row and its place in the block's own coordinates. In the lower instance, the row of a group at y lies between 160.11 - y and 160.38 - y.
 
 .. include:: generated/b/spares.rst
 
@@ -145,6 +145,7 @@ The tables come from the same command as those of the Integration notes, pointed
 
 .. code-block:: shell
 
-   make integration-docs RUN=b-final RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b DOCS_OUT=doc/generated/b
+   make integration-docs RUN=b-4 RUN_COMMIT=51a5634 RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b \
+       DOCS_OUT=doc/generated/b RUN_SPARES=build/qep_b/spares.txt BUS_SPANS=1
 
-The table of spare cells is written from the list of spare groups that the same layout writes beside its DEF.
+The table of spare cells is written from the list of spare groups that the same layout writes beside its DEF, which ``RUN_SPARES`` names. ``BUS_SPANS=1`` adds the y ranges of the buses for the Bus plan, derivative B.
