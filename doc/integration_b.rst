@@ -145,6 +145,7 @@ The tables come from the same command as those of the Integration notes, pointed
 
 .. code-block:: shell
 
-   make integration-docs RUN=b-4 RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b DOCS_OUT=doc/generated/b
+   make integration-docs RUN=b-5 RUN_COMMIT=286ac90 RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b \
+       DOCS_OUT=doc/generated/b RUN_SPARES=build/qep_b/spares.txt BUS_SPANS=1
 
-The table of spare cells is written from the list of spare groups that the same layout writes beside its DEF.
+The table of spare cells is written from the list of spare groups that the same layout writes beside its DEF, which ``RUN_SPARES`` names. ``BUS_SPANS=1`` adds the y ranges of the buses for the Bus plan, derivative B.
