@@ -105,6 +105,13 @@ check grade-early signoff run signoff/qep_1g2.toml --early build/qep_1g2/3_1_gpl
 check b-flow make b-gpl
 check b-equivalence make b-equivalence-gpl
 check b-early signoff run signoff/qep_b.toml --early build/qep_b/3_1_gpl.def --out build/signoff/ci-early-b
+check b-floorplan make b-check-floorplan
+check b-floorplan-rejects-bad-input make b-check-floorplan-bad
+check b-spares make check-spares
+check b-spares-rejects-bad-input make check-spares-bad
+
+# the framing run with its sweep bounded to one try
+check framing-bound-rejects-one-try make framing-bound-bad
 
 check eco1-function eco_function_done
 
