@@ -40,4 +40,9 @@ g1g2-4                 eb12f90    routing       +32.4  0      +10.1  0        0 
 g1g2-5                 61a30dd    sign-off      +28.0  0      +5.3   0        0     10,297   Speed grade 1.2 GHz: closure by class
 release-1.3            6adc682    sign-off      +28.0  0      +5.3   0        0     10,297   Release 1.3
 framing-sweep          da4625f    simulation    --     --     --     --       --    --       Framing sweep at any clock ratio
+b-1                    523571d    global place  +38.1  0      --     --       --    --       Derivative B: floorplan, spares and closure
+b-2                    523571d    routing       +34.0  0      +10.0  0        17    --       Derivative B: floorplan, spares and closure
+b-3                    d9cb2f1    routing       +88.9  0      +8.0   0        0     --       Derivative B: floorplan, spares and closure
+b-4                    51a5634    sign-off      +45.9  0      +5.5   0        0     10,224   Derivative B: floorplan, spares and closure
+b-5                    286ac90    sign-off      +79.2  0      +9.7   0        0     10,276   Derivative B: floorplan, spares and closure
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================

@@ -31,6 +31,22 @@ qep-1g2,setup_slack_ns,0.027964
 qep-1g2,synth_cells,54430
 qep-1g2,timed_endpoints,58658
 qep-1g2,wire_length_um,578340
+qep-b,bench_latency_cycles,21
+qep-b,bench_rows_per_cycle,1
+qep-b,cell_area_um2,10276.4
+qep-b,core_area_um2,32147.9
+qep-b,die_area_um2,32147.9
+qep-b,excepted_endpoints,7012
+qep-b,exceptions,20
+qep-b,hold_slack_ns,0.009692
+qep-b,latency_spread_cycles,0
+qep-b,max_delays_ns,6
+qep-b,period_ns,1
+qep-b,power_mw,157.03
+qep-b,setup_slack_ns,0.079162
+qep-b,synth_cells,52862
+qep-b,timed_endpoints,58658
+qep-b,wire_length_um,586714
 qep-eco1,bench_latency_cycles,21
 qep-eco1,bench_rows_per_cycle,1
 qep-eco1,cell_area_um2,10189.7
