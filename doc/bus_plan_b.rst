@@ -20,7 +20,7 @@ Tap bus span
 The tap bus cannot take a station, because a delay lane's lag of five cycles has no cycle to spare (Bus plan). With the delay channels against the north edge, its span grows with the height of the grid. The table sets B beside release 1.0, whose tap bus joins the same registers in a block 113.4 um tall. The span is the longest Manhattan distance between the centres of a tap register and an operand register, over the worst path to every endpoint of the hop.
 
 =================================================== ============================== ==============================
-Tap registers to the crossbars                      Release 1.0, run release-1.0   Derivative B, run b-4
+Tap registers to the crossbars                      Release 1.0, run release-1.0   Derivative B, run b-5
 =================================================== ============================== ==============================
 Outline (um)                                        283.5 by 113.4                 200.448 by 160.38
 Tap registers, x and y (um)                         158 to 227, 51 to 94           112 to 150, 101 to 131
@@ -53,7 +53,7 @@ The tables of this plan and of the Integration notes, derivative B, come from on
 
 .. code-block:: shell
 
-   make integration-docs RUN=b-4 RUN_COMMIT=51a5634 RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b \
+   make integration-docs RUN=b-5 RUN_COMMIT=286ac90 RUN_LAYOUT=build/qep_b RUN_SIGNOFF=build/signoff/qep-b \
        DOCS_OUT=doc/generated/b RUN_SPARES=build/qep_b/spares.txt BUS_SPANS=1
 
 ``BUS_SPANS=1`` makes the bus check report the y ranges and the longest span of every hop, and the generator then judges a bus against B's height as well as its width. Without it, the check and the generator write the x ranges alone, as in the releases. ``RUN_SPARES`` names the spare list that B's layout writes beside its DEF, for the table of spare cells in the integration notes.

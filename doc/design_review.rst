@@ -167,7 +167,7 @@ Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specificatio
      - About 50 spare scan flops with tied clocks, once taken into the chains, never shift, and the shift simulation fails. With their clocks on the tree instead, the stitch rewires the spares' scan pins.
      - high
      - Spare flops take their clock from a nearby ``core_clk`` leaf, with data, scan input and scan enable tied. The stitch and the restitch skip them by name, and the scan check and the shift simulation list them apart.
-     - the scan shift simulation and the own scan check on B's layout, in B's own checks of run b-4 and of run ``release-1.4``
+     - the scan shift simulation and the own scan check on B's layout, in B's own checks of run b-5 and of run ``release-1.4``
    * - B3
      - Tied gates have constant outputs, and spare flops are registers that neither the RTL nor the synthesized netlist holds, so the structure and equivalence checks may refuse them. About 60 um2 of spares also move the utilization at the floorplan from 52.0% to about 52.2%.
      - medium
@@ -177,14 +177,14 @@ Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specificatio
      - B is a fresh layout. On the 1.2 GHz grade's first fresh layout, setup repair removed 11 of the 16 scan output buffers, and a pair of inverters left chain 11 with 54 of its 899 flops (run g1g2-1).
      - medium
      - B takes both of the grade's restitch fixes. They are in the restitch shared by every layout, which the release layouts never trigger.
-     - the scan shift simulation on B's layout, with every chain whole at its length, in B's own checks of run b-4 and of run ``release-1.4``
+     - the scan shift simulation on B's layout, with every chain whole at its length, in B's own checks of run b-5 and of run ``release-1.4``
    * - B5
      - The tap bus grows with the height. With the delay channels against one edge of a grid 160 um tall, the worst span from a tap register to an operand register grows from about 170 um to about 205 um, and neither the tap bus nor the lane source bus can take a station, because a lane's lag of five cycles has no cycle to spare.
      - medium
      - The delay-channel macros are placed by that span, judged at global placement. B's bus plan gives every bus that spans more than a third of B's width or height, with its routed slack.
-     - B's bus plan; B's sign-off of run b-4 and of run ``release-1.4``
+     - B's bus plan; B's sign-off of run b-5 and of run ``release-1.4``
    * - B6
      - The release's band of 83 tracks every 246 tracks fits 13 times into B's 3,132 M7 tracks (34.5%). A script that keeps the release's count or spacing without checking the share can give 12 bands (31.8%).
      - low
      - The bands are placed from B's own track grid, 13 bands of 81 tracks every 240 (33.6%), and the own band check holds the share at a third or more.
-     - the own band and layer check on B's layout, in B's own checks of run b-4 and of run ``release-1.4``
+     - the own band and layer check on B's layout, in B's own checks of run b-5 and of run ``release-1.4``

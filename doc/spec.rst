@@ -282,12 +282,12 @@ Macros along the north edge    16 columns of 8.36 um (8 column-buffer, 4 delay-c
 
 Release 1.0's regions along x (column buffer 105 um, grid 110 um, output 48 um) do not fit into 200 um. B therefore puts the delay channels and the output buffer beside the column buffer on the north edge, and the grid in the band, which is now 76.38 um tall, and in the east below the macros.
 
-The scan netlist of B, with the row counts, measured 9,320 um2 of cells and 7,491 um2 of macros at the floorplan of run b-1, which is 52.3% of the outline. With the 72.7 um2 of spare cells of run b-4 it is 52.5%.
+The scan netlist of B, with the row counts, measured 9,320 um2 of cells and 7,491 um2 of macros at the floorplan of run b-1, which is 52.3% of the outline. With the 72.7 um2 of spare cells of runs b-4 and b-5 it is 52.5%.
 
 Region plan
 ^^^^^^^^^^^
 
-The table gives the regions as built in runs b-2 to b-4, which share the macro and pin places.
+The table gives the regions as built in runs b-2 to b-5, which share the macro and pin places.
 
 ======================== ==========================================================================================
 Region (x, um)           Contents
@@ -314,7 +314,7 @@ Clock plan of B
 
 ``core_clk`` and ``ring_clk`` enter on the south edge, and each feeds a buffer tree of its own. As in the releases (Clock plan, section Macro clocks), the 32 macro clock pins are taken off the register tree and get a small tree of their own, with a buffer beside each macro, a group buffer at the centre of each group, and a trunk buffer beside the clock pin with delay buffers, so that the macros lead the registers by 40 to about 60 ps for their input hold of 50 ps.
 
-B's macro trunks run from the clock pin on the south edge to the north edge, about 130 um. The sign-off's extraction gives long trunk wires more delay than the flow's, and in the 1.2 GHz grade this took 4 to 5 ps of hold from the write-data pins of the register files (run record Speed grade 1.2 GHz: closure by class, section Hold at FF: the flow and the sign-off). B therefore repairs hold at the macros' data pins to a wider margin. The setting ``QEP_MACRO_HOLD_MARGIN`` (8 ps) is added to the 8 ps of hold uncertainty on the macro clock pins in the repair stages only, so that hold at FF in the sign-off, which times with the constraints' 8 ps, comes out at +8 ps or more.
+B's macro trunks run from the clock pin on the south edge to the north edge, about 130 um. The sign-off's extraction gives long trunk wires more delay than the flow's, and in the 1.2 GHz grade this took 4 to 5 ps of hold from the write-data pins of the register files (run record Speed grade 1.2 GHz: closure by class, section Hold at FF: the flow and the sign-off). B therefore repairs hold at the macros' data pins to a wider margin. The setting ``QEP_MACRO_HOLD_MARGIN`` (8 ps) is added to the 8 ps of hold uncertainty on every macro clock pin, the register files' write and read clocks included, in the repair stages only. On B's own trunks the sign-off read the macros' data pins up to 6.8 ps under the flow (run b-5), and the margin leaves them at +15.3 ps or more at FF. Register-to-register hold read 2.1 ps under the flow (run b-3), so B also repairs routed hold to 12 ps (``QEP_HOLD_MARGIN``) where the releases take 10 ps. The sign-off of run b-5 reads +9.7 ps of hold at FF, against the target of +8 ps.
 
 The active configuration registers sit behind their own clock gate (``u_cfg.u_active_gate``). In the release and the grade they were clocked about 20 ps after the registers they drive. B places the gate with the placer and lets the tree builder balance its branch against the rest of the tree, and the branch must come within 10 ps of the registers it drives. ``make active-set-skew`` gives, for every path from the active set, the late clock arrivals at the slow corner at launch and capture, and the run record Derivative B gives the figures of B's routed layout beside those of release 1.0.
 
@@ -323,7 +323,7 @@ Scan is that of the releases: 16 chains, 15 on ``core_clk`` and one on ``ring_cl
 Spare cells
 ^^^^^^^^^^^
 
-The spare cells stand in groups on a regular grid over the logic area, the band and the east included. The pitch is the largest, in steps of 0.25 um, that gives one spare gate or flop for every hundred cells at global placement. A group whose grid point falls inside a macro, its halo or within 3 um of them slides along its row to the nearest clear place within half a pitch that is a pitch from every other group, and is left out if there is none. The input channel beside the column buffer's sets holds groups in that way. Run b-4 has 58 groups on a 19.0 um grid. Each group is one row of eleven cells:
+The spare cells stand in groups on a regular grid over the logic area, the band and the east included. The pitch is the largest, in steps of 0.25 um, that gives one spare gate or flop for every hundred cells at global placement. A group whose grid point falls inside a macro, its halo or within 3 um of them slides along its row to the nearest clear place within half a pitch that is a pitch from every other group, and is left out if there is none. The input channel beside the column buffer's sets holds groups in that way. Runs b-4 and b-5 have 58 groups on a 19.0 um grid. Each group is one row of eleven cells:
 
 ======================================================================================================== ==========================================================================
 Cells, west to east                                                                                      Connections
@@ -333,7 +333,7 @@ Cells, west to east                                                             
 ``SDFHx1``                                                                                               clock from ``core_clk``, data, scan input and scan enable low, output open
 ======================================================================================================== ==========================================================================
 
-That is 580 spare gates and flops, 1.1% of the 52,841 logic cells that synthesis gives B, in 72.7 um2 (run b-4). The gates and the tie cells are marked dont-touch, so that no repair removes or sizes them. The flops are left unmarked, because a marked flop stops the tree builder. They take ``core_clk`` as any register does, so the tree gives each a nearby leaf, and they are kept out of the scan chains, because the stitch and the restitch skip them by name. The spares are placed after global placement and before the scan stitch.
+That is 580 spare gates and flops, 1.1% of the 52,841 logic cells that synthesis gives B, in 72.7 um2 (runs b-4 and b-5). The gates and the tie cells are marked dont-touch, so that no repair removes or sizes them. The flops are left unmarked, because a marked flop stops the tree builder. They take ``core_clk`` as any register does, so the tree gives each a nearby leaf, and they are kept out of the scan chains, because the stitch and the restitch skip them by name. The spares are placed after global placement and before the scan stitch.
 
 The first layout with spares, run b-1 at global placement (60 groups on a 17.25 um grid, before groups could slide), passed the sign-off's ``structure``, ``equiv`` and ``rtl`` checks (6 of 6, 6 of 6 and 7 of 7 items, with 414 of 43,576 compare points resting on random cycles), the equivalence check of the stitched netlist with the RTL, and the scan shift simulation of the 16 chains before the flow went on, and B's sign-off configuration needed no allowance for them.
 
