@@ -490,7 +490,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 is built and signed off first, then ECO 1 on its routed
-# layout, then the 1.2 GHz grade and derivative B. The three released
+# layout, then the 1.2 GHz grade and derivative B. The released
 # layouts are held to the hashes of their releases once all are built, and
 # the grade and B are signed off last. Every sign-off and every set of own
 # checks runs, and the first failure decides the exit code. Each level's
@@ -518,14 +518,14 @@ signoff:
 	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks $$layouts $$grade_build $$grade \
 		$$grade_checks $$b_build $$b $$b_checks; do [ $$code -eq 0 ] || exit $$code; done
 
-# The DEFs of release 1.0, of ECO 1 and of the 1.2 GHz grade against those
-# of their releases
+# The DEFs of release 1.0, of ECO 1, of the 1.2 GHz grade and, once
+# released, of derivative B against those of their releases
 RELEASED_LAYOUTS ?= runs/released_layouts.md5
 
 .PHONY: check-released-layouts check-released-layouts-bad
 check-released-layouts:
 	@md5sum --check --strict $(RELEASED_LAYOUTS)
-	@echo "released layouts: release 1.0, ECO 1 and the 1.2 GHz grade are byte-equal to their releases"
+	@echo "released layouts: every layout of $(RELEASED_LAYOUTS) is byte-equal to its release"
 
 # the same against a list in which the ECO's hash is off by one digit
 check-released-layouts-bad:
@@ -537,6 +537,8 @@ check-released-layouts-bad:
 	@grep -qx 'build/eco1/8_final.def: FAILED' $(BUILD)/checks/released_layouts_bad.log
 	@grep -qx 'build/qep/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
 	@grep -qx 'build/qep_1g2/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
+	@if grep -q '^[0-9a-f]*  build/qep_b/' $(RELEASED_LAYOUTS); then \
+		grep -qx 'build/qep_b/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log; fi
 	@echo "released layouts: the list with a wrong hash fails as it must"
 
 # The project's own checks beside the sign-off command, on the final layout
