@@ -792,6 +792,76 @@ bench-edges-bad:
 
 # Derivative B's own checks. They read B's layout where it lies, in
 # B_LAYOUT, and write to B_CHECKS, so that both can be pointed at a copy.
+# ECO 2 layout: the wrap flags mapped onto B's spare cells and wired in
+# metal on B's routed layout, which make b rebuilds byte-equal to release
+# 1.4. Only the new wiring is routed, on M2 to M5, and every other net
+# keeps its wires (Mangaia-QEP specification, section ECO 2).
+QEP_B_ECO2 ?= build/qep_b_eco2
+ECO2_STAMPS := $(QEP_B_ECO2)/layout_stamps
+eco2_layout = BUILD_DIR=$(QEP_B) ECO_DIR=$(QEP_B_ECO2)
+
+.PHONY: b-eco2 b-eco2-layout b-eco2-map b-eco2-map-checks
+
+b-eco2:
+	$(MAKE) --no-print-directory b
+	$(MAKE) --no-print-directory b-eco2-layout
+
+b-eco2-layout: $(QEP_B_ECO2)/8_final.gds $(QEP_B_ECO2)/8_final_timing_shift.txt
+	@cat $(QEP_B_ECO2)/8_final_timing_func.txt $(QEP_B_ECO2)/8_final_timing_shift.txt
+
+b-eco2-map: $(QEP_B_ECO2)/7_1_map.def
+
+# released nets that the flags read, found in B's netlist by function
+$(ECO2_STAMPS)/nets.md5: $(QEP_B)/6_final.v scripts/eco2_nets.py scripts/eco_nets.py
+	$(stamp)
+
+$(QEP_B_ECO2)/7_0_nets.tcl: $(ECO2_STAMPS)/nets.md5
+	@python3 scripts/eco2_nets.py --platform $(PLATFORM_DIR) --netlist $(QEP_B)/6_final.v --out $@
+
+# spares by kind, flop clock leaves, scan stitch, route classes
+$(ECO2_STAMPS)/map.md5: $(QEP_B)/6_final.odb $(QEP_B)/4_cts_scan_chains.txt $(QEP_B_ECO2)/7_0_nets.tcl $(SETUP) \
+		flow/eco2_map.tcl
+	$(stamp)
+
+$(QEP_B_ECO2)/7_1_map.def $(QEP_B_ECO2)/7_1_map.v $(QEP_B_ECO2)/7_1_scan_chains.txt \
+		$(QEP_B_ECO2)/7_1_spares_used.tsv $(QEP_B_ECO2)/7_1_route.tcl &: $(ECO2_STAMPS)/map.md5
+	@$(eco2_layout) $(call run_layout_logged,eco2_map,$(QEP_B_ECO2)/eco2_map.log)
+
+# new wiring in a scratch session with every other net held
+$(ECO2_STAMPS)/route.md5: $(QEP_B_ECO2)/7_1_map.def $(QEP_B_ECO2)/7_1_route.tcl $(SETUP) flow/eco2_route.tcl
+	$(stamp)
+
+$(QEP_B_ECO2)/7_2_scratch.def $(QEP_B_ECO2)/7_2_branches.txt &: $(ECO2_STAMPS)/route.md5
+	@$(eco2_layout) $(call run_layout_logged,eco2_route,$(QEP_B_ECO2)/eco2_route.log)
+
+$(ECO2_STAMPS)/splice.md5: $(QEP_B_ECO2)/7_1_map.def $(QEP_B_ECO2)/7_2_scratch.def $(QEP_B_ECO2)/7_2_branches.txt \
+		scripts/eco2_splice.py
+	$(stamp)
+
+$(QEP_B_ECO2)/7_3_splice.def: $(ECO2_STAMPS)/splice.md5
+	@python3 scripts/eco2_splice.py --map $(QEP_B_ECO2)/7_1_map.def --scratch $(QEP_B_ECO2)/7_2_scratch.def \
+		--plan $(QEP_B_ECO2)/7_1_route.tcl --branches $(QEP_B_ECO2)/7_2_branches.txt --out $@
+
+# final database, DEF, netlist, parasitics and timing, one mode a session
+$(ECO2_STAMPS)/final.md5: $(QEP_B_ECO2)/7_3_splice.def $(QEP_B_ECO2)/7_1_spares_used.tsv $(SETUP) \
+		flow/eco2_finish.tcl $(SDC_FILES)
+	$(stamp)
+
+$(QEP_B_ECO2)/8_final.def $(QEP_B_ECO2)/8_final.v $(QEP_B_ECO2)/8_final.spef \
+		$(QEP_B_ECO2)/8_final_timing_func.txt &: $(ECO2_STAMPS)/final.md5
+	@$(eco2_layout) ECO2_MODE=func $(call run_layout_logged,eco2_finish,$(QEP_B_ECO2)/eco2_finish_func.log)
+
+$(QEP_B_ECO2)/8_final_timing_shift.txt: $(QEP_B_ECO2)/8_final_timing_func.txt
+	@$(eco2_layout) ECO2_MODE=shift $(call run_layout_logged,eco2_finish,$(QEP_B_ECO2)/eco2_finish_shift.log)
+
+$(ECO2_STAMPS)/gds.md5: $(QEP_B_ECO2)/8_final.def scripts/gds.py
+	$(stamp)
+
+$(QEP_B_ECO2)/8_final.gds: $(ECO2_STAMPS)/gds.md5
+	@$(PYTHON_EXE) scripts/gds.py --def $(QEP_B_ECO2)/8_final.def --top $(DESIGN) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+		--allow-empty 'fakeram7_256x32|fakeregfile_64x64' --out $@ 2>&1 | tee $(QEP_B_ECO2)/gds.log
+
 # Checks of B's outline and spares read its final DEF once it exists.
 B_LAYOUT ?= $(QEP_B)
 B_CHECKS ?= $(QEP_B)/checks
