@@ -36,6 +36,7 @@ export THREADS PLATFORM_DIR SIGNOFF_DIR SDC_FUNC RTL_FILES
 include tools/tools.mk
 include tools/tests.mk
 include tools/checks.mk
+include tests/wrap_flags/wrap_flags.mk
 
 .PHONY: all synth floorplan gpl place cts groute route eco final gds signoff own-checks timing-check check-layout equivalence picture final-picture check-floorplan check-floorplan-bad ci clean \
 	eco1 eco1-sources eco1-synth eco1-views eco1-views-copy eco1-own-checks \
