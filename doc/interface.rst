@@ -140,6 +140,8 @@ Address                                  Bits   Field
                                          1      apply pending
                                          2      write refused (sticky)
                                          3      framing error (sticky)
+                                         4      rows issued wrapped (sticky), ECO 2 of derivative B only
+                                         5      rows kept wrapped (sticky), ECO 2 of derivative B only
                                          11:8   ``N``
 ``0x01`` control (reads 0)               2      1 clears write refused
                                          3      1 clears framing error
@@ -246,13 +248,24 @@ rows issued   every row read from the column buffer                ``r + 1``
 rows kept     every surviving row written to the output buffer     ``r + 22``, one edge after the write at ``r + 21``
 ============= ==================================================== ===============================================
 
-Markers are not counted. A discarded chunk issues no rows, so it adds nothing to either count, and a row that the final predicate drops counts as issued but not as kept. A read that the core executes at edge ``e`` returns the count as it stood just before ``e``. It therefore includes every row read from the column buffer at edge ``e - 2`` or earlier, and every surviving row written to the output buffer at ``e - 2`` or earlier (a row read from the column buffer at ``e - 23`` or earlier). Each count wraps modulo 2^32 without a flag. At one row per cycle it wraps after about 4.3 s, so read it at least that often.
+Markers are not counted. A discarded chunk issues no rows, so it adds nothing to either count, and a row that the final predicate drops counts as issued but not as kept. A read that the core executes at edge ``e`` returns the count as it stood just before ``e``. It therefore includes every row read from the column buffer at edge ``e - 2`` or earlier, and every surviving row written to the output buffer at ``e - 2`` or earlier (a row read from the column buffer at ``e - 23`` or earlier). Each count wraps modulo 2^32. At one row per cycle it wraps after about 4.3 s. Only ECO 2 of derivative B flags the wrap (section Wrap flags), so in every other level read the counts at least that often.
 
 Each count is read as two words. A read of the low word (0x04 or 0x06) returns bits 15:0 of the count and, at the same edge, copies bits 31:16 of that same value into a holding register, which the high word (0x05 or 0x07) returns. Read the low word and then the high word to get one coherent 32-bit value. The pair stays coherent however many rows pass between the two reads, and also when the copy of an apply falls between them. Before the first read of its low word after a core reset, a high word reads 0. Both are answered like any other read, in the reply to a later read (section Configuration ring). The four words are read only. A write to them changes nothing, and like every write it is refused while an apply is pending.
 
 A core reset clears both counts and both holding registers. The copy of an apply clears both counts at its edge, so every query starts from 0. It leaves the holding registers alone, because reads still execute while the apply is pending. A read executed at the edge of the copy returns and captures the count before the copy. No row issues at the edge of the copy. When the copy comes at the earliest drain, 22 cycles after the last issue, the keep event of the old query's last surviving row reaches the count at exactly that edge. The clear wins, because the row belongs to the old query. A ring reset leaves the counts and holding registers alone.
 
 To collect a query's totals, read both counts after the ``out_tlast`` beat of its last chunk has left the block and before you send the apply, since the copy clears them.
+
+Wrap flags
+^^^^^^^^^^
+
+ECO 2 of derivative B (level ``qep-b-eco2``) adds one sticky flag for each count to the status word: bit 4 for rows issued and bit 5 for rows kept. In every other level (releases 1.0 and 1.1, the 1.2 GHz grade and derivative B as released in release 1.4) the two bits read 0, as every unlisted bit does. The flags add no port, pin or clock, and the throughput, the latencies, the counts and every other word stay as they are.
+
+A flag is set at the edge at which an advance takes its count from 2^32 - 1 to 0. The count wraps to 0 as before. A core reset clears both flags, and so does the copy of an apply at its edge, the same edge that clears the counts, so that each flag covers one query. When a wrap meets the copy at one edge, the clear wins as it does for the counts, and the count and its flag are both 0 after that edge. A ring reset leaves the flags alone. Reading a flag does not clear it, a write to the status word does not change it, and no control bit clears it.
+
+A read of the status word that the core executes at edge ``e`` returns the flags as they stood just before ``e``, like every other status bit. A read executed at the edge of a wrap therefore returns 0 for that flag, and the next read returns 1.
+
+Read the status word together with the counts, in the same window before the apply. A flag at 1 means that its count wrapped at least once during the query, so the true total is the value read plus a nonzero multiple of 2^32, which the block does not give.
 
 Requests on one resource
 ------------------------
@@ -276,6 +289,8 @@ frame during a ring reset                           dropped, nothing forwarded
 command during a core reset                         refused, refused flag set
 keep event of a last row at the edge of the copy    the clear wins, so the new query starts with rows kept at 0
 read of a low count word at the edge of the copy    returns and captures the count before the copy, and the high word read later gives the same value
+wrap of a count at the edge of the copy             the clear wins, so the count and its wrap flag are both 0 (ECO 2 of derivative B)
+status read at the edge of a wrap                   returns the wrap flag as 0, and the next status read returns 1 (ECO 2 of derivative B)
 =================================================== ====================================================================
 
 Resets
@@ -286,8 +301,8 @@ Resets
 ================ ========================================================================================
 Reset            Effect
 ================ ========================================================================================
-core             ``in_tready`` and ``out_tvalid`` 0; datapath, both buffers, configuration and status to reset values; the FIFO emptied; commands to this block refused
-ring             ``ring_out_valid`` 0 and ring input ignored; ring node, refused flag, reply state and FIFO cleared; configuration and datapath keep running
+core             ``in_tready`` and ``out_tvalid`` 0; datapath, both buffers, configuration and status to reset values, the row counts and wrap flags cleared; the FIFO emptied; commands to this block refused
+ring             ``ring_out_valid`` 0 and ring input ignored; ring node, refused flag, reply state and FIFO cleared; configuration, datapath and row counts keep running, and the wrap flags keep their values
 ================ ========================================================================================
 
 A reset takes effect through its synchronizer, so ``in_tready`` and ``out_tvalid`` fall at the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and ``ring_out_valid`` at the third rising edge of ``ring_clk`` after ``ring_rst_n`` falls. Beats and frames accepted before that edge are lost with the reset, and at power-up these outputs are unknown until that edge of the first reset.
