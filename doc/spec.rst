@@ -341,3 +341,96 @@ Two instances in the column
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The upper instance stands in its normal orientation and the lower one is mirrored top to bottom (DEF orientation ``FS``), so that both south edges face one channel. The channel carries the ring hop from one instance's ``ring_out`` pins to the other's ``ring_in`` pins, 33 wires, and the clocks, resets and scan of both instances, 104 south pins each. Mirroring top to bottom keeps every x, so the two instances' south pins face each other, and their M7 bands and M9 supply straps line up. The lower instance's stream pins stay on their edges, with their bit order reversed from top to bottom. Integration notes, derivative B, section Two instances in the column, derives the channel's height from the pins and the chip's wiring.
+
+ECO 2: count wrap flags
+-----------------------
+
+ECO 2 adds a sticky wrap flag for each row count to derivative B, as status bits 4 and 5 (Mangaia-QEP interface, section Wrap flags). A count wraps after 2^32 rows, 4.3 s at one row per cycle, which a full-table scan on B's chip can exceed, and the total it then reports looks right and is not. The change is made in metal alone. B's base layers stay as released in release 1.4, with its cells, their places and the fill, and the new logic is mapped onto B's spare cells. The level is ``qep-b-eco2``. It is built in ``build/qep_b_eco2`` on B's routed database of release 1.4, which ``make b`` rebuilds byte-equal, and its hand-off views are in ``views/b_eco2``.
+
+The change is written first as RTL. ``eco/wrap_flags.patch`` applies to a copy on top of ``eco/row_counts.patch`` and changes the count unit (``qep_row_counts``), the model and the testbench, and that copy is simulated and signed off at the RTL as ECO 1 is.
+
+Logic
+^^^^^
+
+For each count, the wrap is taken from the count's bit 31 and the next value on the data input of that flop. The flag's next value is ``not clear and (flag or wrap)``, where ``clear`` is the counts' own clear (``counts_clear``, the copy or a core reset). The clear term must stay in the flag's next value, because a clear of a count at 2^31 or more also takes bit 31 from 1 to 0 and looks like a wrap.
+
+Bits 4 and 5 join the read path at the held response bits. Each flag is ANDed with the status word's select and the read strobe and ORed into the released bit, which is 0 for the status word. The released read mux and the 2:1 stage of the row counts stay whole.
+
+============================ ================================================================= ======================
+Function                     Logic                                                             Cells
+============================ ================================================================= ======================
+rows issued wrap             bit 31 of rows issued and not its next value                      (from run eco2-N)
+rows issued flag (flop)      not clear and (flag or wrap)                                      (from run eco2-N)
+rows kept wrap               bit 31 of rows kept and not its next value                        (from run eco2-N)
+rows kept flag (flop)        not clear and (flag or wrap)                                      (from run eco2-N)
+status bit 4                 released bit 4 or (issued flag and status select and read strobe) (from run eco2-N)
+status bit 5                 released bit 5 or (kept flag and status select and read strobe)   (from run eco2-N)
+============================ ================================================================= ======================
+
+The kit's scan flop has only an inverted output, so a released net can exist in one polarity only. Where the logic needs the other one, a spare inverter supplies it.
+
+Spare cells used
+^^^^^^^^^^^^^^^^
+
+Each gate takes the nearest unused spare of its kind to the released pins that it joins, from the groups of Derivative B, section Spare cells. A spare flop takes a flag only if its clock leaf is an ungated ``core_clk`` leaf, which a query of the clock tree checks. No cell is added, removed, moved or resized, fillers included, and every spare left unused keeps its tie connections. The layout writes a table of the used spares, and both the scan chain script and the spares check read it. They judge the used cells by their new connections and every other spare as before. The table below takes one row for each used spare.
+
+====================== ====================== ====================== ======================
+Spare cell             Kind                   Place (x, y), um       Function
+====================== ====================== ====================== ======================
+(from run eco2-N)      (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
+====================== ====================== ====================== ======================
+
+Wiring and masks
+^^^^^^^^^^^^^^^^
+
+Only the new wiring is routed, and every other net keeps its wires and vias. The new connections are routed on a scratch copy of the layout, read from the DEF with every released net made special so that the router holds it, and their wiring is then spliced into the patched DEF. A released net that gains a load (the counts' clear, a count's bit 31 and its next value, the read path or a scan link) keeps its released wiring, and only the branch from the new pin to the nearest pin of that net is routed. Routed again whole, such a net would lose any wiring that it has on M6 or M7. Where a released net must be cut, at a held response bit or a scan link, the cut segment lies on M2 to M5.
+
+New wiring uses V1 to V4 and M2 to M5. M1, V0 and the base layers below them, and V5 to V9 with M6 to M9, are not touched, so eight masks change. A layer-by-layer comparison of B's GDS with that of ECO 2 lists the layers that differ. The list must hold exactly the planned layers, and it goes into the hand-off as the masks to make.
+
+=================================== ============ ======================
+Layers                              Planned      GDS comparison
+=================================== ============ ======================
+base layers, V0, M1                 unchanged    (from run eco2-N)
+V1, V2, V3, V4, M2, M3, M4, M5      changed      (from run eco2-N)
+V5 to V9, M6 to M9                  unchanged    (from run eco2-N)
+=================================== ============ ======================
+
+Scan stitch
+^^^^^^^^^^^
+
+Full scan is kept. Each used spare flop is stitched in metal into the nearest ``core_clk`` chain. Its scan enable comes from a nearby ``scan_en`` net, its scan input from the chain link that it cuts, and its inverted output ``QN`` drives the next flop's scan input. The 16 chains and the scan ports stay those of B. A chain that takes a flop gains one inversion, so its test patterns must come from the chain list of ECO 2.
+
+====================== ====================== ====================== ======================
+Flop                   Chain                  Length in B            Length in ECO 2
+====================== ====================== ====================== ======================
+rows issued flag       (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
+rows kept flag         (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
+====================== ====================== ====================== ======================
+
+Targets of ECO 2
+^^^^^^^^^^^^^^^^
+
+=============================== =====================================================================
+Item                            Target
+=============================== =====================================================================
+Function                        status bits 4 and 5 as in Mangaia-QEP interface, section Wrap flags, and every other word that of B
+``core_clk``                    B's limits, 1.0 ns at SS with 5% OCV and 30 ps setup uncertainty
+Hold                            0 ps or more at SS and FF with 8 ps uncertainty, and +8 ps or more at FF in the sign-off
+Base layers                     no cell added, removed, moved or resized, fillers included
+Masks                           V1 to V4 and M2 to M5 only, by the GDS comparison, with the M7 bands still empty
+Nets                            at most 100 rerouted, and the wiring of every other net unchanged
+Scan                            full scan with 16 chains and B's scan ports
+Ports, pins, outline, clocks    those of B, the clock tree included
+SLVT                            at most 28% of cells
+Static IR drop                  3% per rail
+Throughput, latency             one row per cycle, and 21 cycles from the column-buffer read to the output-buffer write
+=============================== =====================================================================
+
+Sign-off of ECO 2
+^^^^^^^^^^^^^^^^^
+
+``signoff/qep_b_eco2.toml`` signs off the level ``qep-b-eco2`` and includes B's locked limits. Its frozen table starts from B's released DEF and keeps the ports, pins, pin order, outline, base layers and clock tree, with M1, V5 to V9 and M6 to M9 held. Its goals are 0 for cells added, removed, moved and resized, and at most 100 for nets rerouted.
+
+The testbench cannot reach a wrap. 2^32 rows take 4.3 s of simulated time against 40 s for all runs, and the bench may not reach inside the design. The flags are therefore proved on the patched count unit by a property check with SymbiYosys, an open model checker, from any count value (``make wrap-flags-proof``). ``make wrap-flags-proof-bad`` runs the same check on a flag that ignores the clear and must fail. The equivalence checks of ECO 2's netlists with the patched RTL carry the result to the gates. Every bench run checks bits 4 and 5 against the model's flags at every status read, where both read 0.
+
+The layout is held to its plan by the GDS comparison of B and ECO 2, the frozen check's layers, the scan shift simulation and the four-state check on ECO 2's layout. The scan chain script and the spares check run on that layout with the table of used spares, and each also runs on a bad case in which a used spare is missing from the table and must fail there.
