@@ -160,7 +160,8 @@ puts "flags route: $joins markers, each where a branch joins its segment"
 # Branches and the nets that they join, for the splice
 set map [open $eco/7_2_branches.txt w]
 dict for {branch joined} $branches {
-  puts $map "$branch [lindex $joined 0]"
+  lassign $joined net_name segment
+  puts $map "$branch $net_name $segment"
 }
 close $map
 write_def $eco/7_2_scratch.def

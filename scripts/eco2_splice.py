@@ -49,6 +49,108 @@ def split_entry(lines):
     return connections, head.rstrip().rstrip(";").rstrip(), wiring
 
 
+# Elements of a routing statement list: wires, vias and patches, each
+# with the points at which it touches others
+def parse_wiring(lines):
+    elements = []
+    for line in lines:
+        text = line.strip()
+        text = re.sub(r"^(\+ ROUTED|NEW)\s+", "", text)
+        tokens = re.findall(r"\(\s*[^()]*\)|\S+", text)
+        layer = tokens[0]
+        point = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token.startswith("("):
+                values = token.strip("()").split()
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                if point is not None:
+                    elements.append(("wire", layer, point, (x, y)))
+                point = (x, y)
+            elif token == "RECT":
+                elements.append(("patch", layer, point, tokens[index + 1]))
+                index += 1
+            else:
+                match = re.match(r"^VIA(\d)(\d)", token)
+                if not match:
+                    fail(f"unknown element {token} in {text[:60]}")
+                low, high = f"M{match.group(1)}", f"M{match.group(2)}"
+                if layer not in (low, high):
+                    fail(f"via {token} on {layer} in {text[:60]}")
+                elements.append(("via", token, point, (low, high)))
+                layer = high if layer == low else low
+            index += 1
+    return elements
+
+
+# Points of released wiring, by layer
+def wiring_points(lines):
+    points = set()
+    for kind, name, first, second in parse_wiring(lines):
+        if kind == "wire":
+            points |= {(name, first), (name, second)}
+        elif kind == "via":
+            points |= {(second[0], first), (second[1], first)}
+    return points
+
+
+# A branch's wiring as statements that each start where the net already
+# reaches: from a point of the released wiring on the joined segment
+# through the branch, so that readers join every piece into one tree
+def ordered_branch(branch, branch_lines, released_lines, segment):
+    layer, x1, y1, x2, y2 = segment
+    inside = lambda point: x1 <= point[0] <= x2 and y1 <= point[1] <= y2
+    elements = parse_wiring(branch_lines)
+    released = {point for point in wiring_points(released_lines) if point[0] == layer and inside(point[1])}
+    landings = set()
+    for kind, name, first, second in elements:
+        if kind == "wire" and name == layer:
+            landings |= {point for point in (first, second) if inside(point)}
+        elif kind == "via" and layer in second and inside(first):
+            landings.add(first)
+    if not landings or not released:
+        fail(f"branch {branch} does not land on its segment, or the segment has no released point")
+    start, landing = min(((a[1], b) for a in released for b in landings),
+                         key=lambda pair: abs(pair[0][0] - pair[1][0]) + abs(pair[0][1] - pair[1][1]))
+    statements = []
+    if start != landing:
+        if start[0] != landing[0] and start[1] != landing[1]:
+            fail(f"branch {branch} lands off the line of its segment")
+        statements.append(f"NEW {layer} ( {start[0]} {start[1]} ) ( {landing[0]} {landing[1]} )")
+    reached = {(layer, start), (layer, landing)}
+    pending = list(elements)
+    while pending:
+        progress = False
+        for element in list(pending):
+            kind, name, first, second = element
+            if kind == "wire":
+                if (name, first) in reached or (name, second) in reached:
+                    a, b = (first, second) if (name, first) in reached else (second, first)
+                    statements.append(f"NEW {name} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )")
+                    reached.add((name, b))
+                else:
+                    continue
+            elif kind == "via":
+                low, high = second
+                if (low, first) in reached or (high, first) in reached:
+                    side = low if (low, first) in reached else high
+                    statements.append(f"NEW {side} ( {first[0]} {first[1]} ) {name}")
+                    reached |= {(low, first), (high, first)}
+                else:
+                    continue
+            else:
+                if (name, first) not in reached:
+                    continue
+                statements.append(f"NEW {name} ( {first[0]} {first[1]} ) RECT {second}")
+            pending.remove(element)
+            progress = True
+        if not progress:
+            fail(f"branch {branch} has {len(pending)} pieces that do not join the rest")
+    return statements
+
+
 def read_plan(path):
     plan = {}
     for line in open(path):
@@ -91,22 +193,21 @@ def main():
         changed[name] = [head] + ["      " + line.strip() for line in scratch_wiring]
 
     # A branch's wiring goes on after its released net's own
-    for branch, name in branches:
+    for branch, name, *segment in branches:
         if branch not in scratch or name not in entries:
             fail(f"branch {branch} or its net {name} is missing")
         _, _, branch_wiring = split_entry(scratch[branch])
         if not branch_wiring:
             fail(f"branch {branch} has no wiring")
+        released_wiring = split_entry(entries[name])[2]
+        if not released_wiring:
+            fail(f"released net {name} has no wiring to join")
         base = changed.get(name)
         if base is None:
-            if not split_entry(entries[name])[2]:
-                fail(f"released net {name} has no wiring to join")
             base = entries[name][:-1] + [re.sub(r"\s*;\s*$", "", entries[name][-1])]
-        first = branch_wiring[0].strip()
-        if not first.startswith("+ ROUTED "):
-            fail(f"branch {branch} wiring starts with {first[:40]}")
-        base.append("      NEW " + first[len("+ ROUTED "):])
-        base += ["      " + line.strip() for line in branch_wiring[1:]]
+        segment = [segment[0]] + [int(value) for value in segment[1:]]
+        base += ["      " + statement for statement in
+                 ordered_branch(branch, branch_wiring, released_wiring, segment)]
         changed[name] = base
 
     with open(args.out, "w") as out:
