@@ -863,6 +863,20 @@ $(QEP_B_ECO2)/8_final.gds: $(ECO2_STAMPS)/gds.md5
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 		--allow-empty 'fakeram7_256x32|fakeregfile_64x64' --out $@ 2>&1 | tee $(QEP_B_ECO2)/gds.log
 
+# hand-off views of ECO 2, named after their own run
+VIEWS_RUN_B_ECO2 ?= eco2-1
+QEP_B_ECO2_VIEWS = VIEWS_RUN=$(VIEWS_RUN_B_ECO2) VIEWS_DATABASE=$(QEP_B_ECO2)/8_final.odb \
+	VIEWS_DEF=$(QEP_B_ECO2)/8_final.def VIEWS_NETLIST=$(QEP_B_ECO2)/8_final.v VIEWS_SPEF=$(QEP_B_ECO2)/8_final.spef \
+	VIEWS_GDS=$(QEP_B_ECO2)/8_final.gds VIEWS_DIR=$(QEP_B_ECO2)/views VIEWS_COMMITTED=views/b_eco2
+
+.PHONY: b-eco2-views b-eco2-views-copy
+
+b-eco2-views: $(QEP_B_ECO2)/8_final.gds
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $(QEP_B_ECO2_VIEWS) views
+
+b-eco2-views-copy: $(QEP_B_ECO2)/8_final.gds
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) $(QEP_B_ECO2_VIEWS) views-copy
+
 # Checks of B's outline and spares read its final DEF once it exists.
 B_LAYOUT ?= $(QEP_B)
 B_CHECKS ?= $(QEP_B)/checks
