@@ -49,6 +49,12 @@ framing-bound-bad:
 
 .PHONY: framing-bound-bad
 
+# One run of the bench with plusargs $(2) on the files that $(1)/files.f
+# lists, at a core period of 1 ns, logged to $(1)/$(3).log. The bench
+# prints its verdict and exits 0 either way.
+run_bench = cd $(1) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f files.f --top qep_tb --timescale 1ns/1ps \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 $(2) +period_ns=1 > $(3).log 2>&1
+
 # The same test on two chained instances of a netlist $(1), with the kit's
 # cell models and without timing as in the scan shift, logged to $(2)
 RING_PAIR_NETLIST ?= $(BUILD)/6_final.v
