@@ -2,20 +2,30 @@
 # ECO patch from a patched copy
 set -eu
 
+# Take the base from the checkout, or from the copy that --base names
+base=$(pwd)
+if [ $# -eq 3 ] && [ "$1" = "--base" ]; then
+	if [ ! -f "$2/design.json" ]; then
+		echo "eco patch: FAIL $2 holds no design.json" >&2
+		exit 2
+	fi
+	base=$(cd "$2" && pwd)
+	shift 2
+fi
+
 # Check the argument
 if [ $# -ne 1 ] || [ ! -f "$1/design.json" ]; then
-	echo "usage: $0 PATCHED_DIR (a folder with rtl/, tb/ and design.json)" >&2
+	echo "usage: $0 [--base BASE_DIR] PATCHED_DIR (folders with rtl/, tb/ and design.json)" >&2
 	exit 2
 fi
 
-# Commit the checkout's sources in a scratch repository
+# Commit the base sources in a scratch repository
 patched=$(cd "$1" && pwd)
-root=$(pwd)
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 cd "$work"
 git init -q
-cp -r "$root/rtl" "$root/tb" "$root/design.json" .
+cp -r "$base/rtl" "$base/tb" "$base/design.json" .
 git add -A
 git -c user.name=eco -c user.email=eco@localhost commit -qm sources
 
