@@ -54,3 +54,51 @@ Sign-off
 --------
 
 ``signoff/qep_eco1.toml`` includes the same locked limits and the block's settings, points at the patched design and the ECO layout, and has a ``[frozen]`` table against the release 1.0 layout and goals for the size of the change. ``make eco1-own-checks`` runs the floorplan, band and layer checks, the scan shift through every chain with the ECO's chain list, the four-state check of the ECO netlist and its equivalence with the patched RTL. ``make signoff`` builds and signs off release 1.0 and then the ECO.
+
+ECO 2 on derivative B: wrap flags
+---------------------------------
+
+ECO 2 gives each row count of derivative B a sticky wrap flag, read in the status word (address 0x00, read only). Bit 4 is set at the edge at which rows issued goes from 2^32 - 1 to 0, and bit 5 at the edge at which rows kept does. The counts wrap to 0 as before. A flag is cleared by a core reset and at the edge of the apply's copy, the same clear as the counts (``counts_clear``), and when a wrap and that clear meet at one edge, the clear wins. A ring reset, a read and a write to the status word leave the flags as they are, and no control bit clears them. A status read that the core executes at an edge returns the flags as they stood just before it, like every other status bit. Release 1.0, release 1.1, the 1.2 GHz grade and B as released read both bits as 0.
+
+Throughput, the latency of 21 cycles, the counts and every other word stay as they are, and no port, pin or clock is added. The change is made in metal on B's routed layout of release 1.4, with its spare cells.
+
+The patch
+~~~~~~~~~
+
+``eco/wrap_flags.patch`` is applied with ``patch -p1`` on top of the row counts patch, in a copy of B's patched sources. ``make b-eco2-sources`` copies ``build/qep_b/src`` to ``build/qep_b_eco2/src``, applies the patch there, writes ``build/qep_b_eco2/design.json`` and points B's planted faults at the copy (``build/qep_b_eco2/faults``). It runs again only when the content of its inputs changes.
+
+================================ =========================================================================
+File in the patched copy         Change
+================================ =========================================================================
+``rtl/qep_row_counts.sv``        both flags, set by a wrap and cleared by ``counts_clear``, joined to the released status word as bits 4 and 5
+``tb/qep_model.sv``              the flags, derived from the model's counts and clears
+``tb/qep_tb.sv``                 bits 4 and 5 judged against the model at every status read, bits 6 and 7 held at 0
+``tb/README.rst``                what the bench checks of the flags, the runs at a wrap of 2^8, and the mutants of the flag logic with the properties that cover them
+================================ =========================================================================
+
+The patch is generated against B's patched copy, not against this checkout. Edit a copy of ``build/qep_b/src`` and write the patch from it:
+
+.. code-block:: sh
+
+   make b-sources
+   scripts/eco_patch.sh --base build/qep_b/src DIR > eco/wrap_flags.patch
+
+Checks
+~~~~~~
+
+``make b-eco2-synth`` synthesizes the whole patched design into ``build/qep_b_eco2/1_synth.v``, which the sign-off's equivalence check compares with the ECO's layout. ``signoff/qep_b_eco2.toml`` includes B's locked limits, holds the ECO's layout to a frozen table against ``build/qep_b/6_final.def`` (ports, pins, pin order, outline, the base layers and the clock tree, with M1, V5 to V9 and M6 to M9 unchanged) and sets goals of no cell added, removed, moved or resized and at most 100 nets rerouted. Its planted faults are those of B.
+
+The function checks need only the sources:
+
+.. code-block:: sh
+
+   make b-eco2-sources
+   signoff run signoff/qep_b_eco2.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco2-function
+
+A wrap takes 2^32 rows, 4.3 s of simulated time at one row a cycle, which no bench run reaches, so the bench reads both flags as 0 in every run. Three further checks stand in for the wrap itself:
+
+* ``make wrap-flags-scaled`` runs the twelve bench runs with the flags and the model's wrap moved to 2^8, and ``make wrap-flags-scaled-bad`` must fail with the model's wrap left at 2^32.
+* ``make wrap-flags-proof`` proves the flags' properties on the count unit, and ``make wrap-flags-proof-bad`` must fail.
+* The equivalence checks carry the flags from the RTL to the netlists.
+
+The patched copy's ``tb/README.rst`` lists the surviving mutants of the flag logic with the property that covers each.
