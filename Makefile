@@ -462,6 +462,112 @@ b-views-copy: $(QEP_B)/design.json
 b-early: b-gpl
 	signoff run signoff/qep_b.toml --early $(QEP_B)/3_1_gpl.def --out build/signoff/qep-b-early -j $(SIGNOFF_JOBS)
 
+# ECO 2 on derivative B: a sticky wrap flag for each row count, read as
+# bits 4 and 5 of the status word. The patch in eco/ changes a copy of B's
+# patched sources, and B's sources and layout stay as they are.
+QEP_B_ECO2 := build/qep_b_eco2
+QEP_B_ECO2_STAMPS := $(QEP_B_ECO2)/eco2_stamps
+QEP_B_ECO2_SOURCES := $(QEP_B_ECO2)/src
+QEP_B_ECO2_PATCH := eco/wrap_flags.patch
+qep_b_eco2_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(QEP_B_ECO2)/design.json"))["files"]))')
+
+.PHONY: b-eco2-sources b-eco2-synth
+
+b-eco2-sources: $(QEP_B_ECO2)/design.json
+
+# B's patched copy with the wrap flags, from the inputs of B's copy
+$(QEP_B_ECO2_STAMPS)/sources.md5: $(QEP_B)/design.json $(ECO_PATCH) $(QEP_B_ECO2_PATCH) $(wildcard rtl/*.sv tb/*.sv) \
+		design.json scripts/eco_design.py $(wildcard signoff/faults/*.patch)
+	$(stamp)
+
+$(QEP_B_ECO2)/design.json: $(QEP_B_ECO2_STAMPS)/sources.md5
+	@rm -rf $(QEP_B_ECO2_SOURCES) && mkdir -p $(QEP_B_ECO2_SOURCES)
+	@cp -r $(QEP_B_SOURCES)/rtl $(QEP_B_SOURCES)/tb $(QEP_B_SOURCES)/design.json $(QEP_B_ECO2_SOURCES)/
+	@patch -s -p1 -d $(QEP_B_ECO2_SOURCES) < $(QEP_B_ECO2_PATCH)
+	@echo "derivative b eco 2: $(QEP_B_ECO2_PATCH) applied to a copy of $(QEP_B_SOURCES) in $(QEP_B_ECO2_SOURCES)"
+	@python3 scripts/eco_design.py --sources $(QEP_B_ECO2_SOURCES) --out $@
+	@$(qep_b_eco2_faults)
+
+# B's planted faults, pointed at the ECO's copy of the sources, each tried
+# on it before the sign-off plants it
+QEP_B_ECO2_FAULTS := $(QEP_B_ECO2)/faults
+define qep_b_eco2_faults
+rm -rf $(QEP_B_ECO2_FAULTS) && mkdir -p $(QEP_B_ECO2_FAULTS)
+for fault in signoff/faults/*.patch; do \
+	sed -E 's#^(---|\+\+\+) ([ab])/(build/eco1/src/)?rtl/#\1 \2/$(QEP_B_ECO2_SOURCES)/rtl/#' $$fault \
+		> $(QEP_B_ECO2_FAULTS)/$$(basename $$fault); \
+	if ! grep -q '^+++ b/$(QEP_B_ECO2_SOURCES)/rtl/' $(QEP_B_ECO2_FAULTS)/$$(basename $$fault) \
+		|| grep -E '^(---|\+\+\+) ' $(QEP_B_ECO2_FAULTS)/$$(basename $$fault) | grep -vq '$(QEP_B_ECO2_SOURCES)/rtl/'; then \
+		echo "derivative b eco 2: FAIL $$fault names a file outside the sources"; exit 1; fi; \
+	patch -s -p4 --dry-run -d $(QEP_B_ECO2_SOURCES) < $(QEP_B_ECO2_FAULTS)/$$(basename $$fault) \
+		|| { echo "derivative b eco 2: FAIL $$fault does not apply to the ECO's sources"; exit 1; }; \
+done
+echo "derivative b eco 2: $$(ls $(QEP_B_ECO2_FAULTS) | wc -l) planted faults apply to the ECO's sources"
+endef
+
+# The patched design synthesized whole, for the sign-off's equivalence.
+# Synthesis reads none of B's switches, which are given so that the
+# folder's settings file holds those of B.
+b-eco2-synth: $(QEP_B_ECO2)/design.json
+	@$(MAKE) --no-print-directory BUILD=$(QEP_B_ECO2) RTL_FILES="$(qep_b_eco2_rtl_files)" $(QEP_B_SWITCHES) synth
+
+# The bench's check of the wrap flags on a copy of the ECO's sources with
+# each flag set where its count passes 2^8 - 1 and the model's wrap moved
+# to 2^8 alike, so that the twelve runs judge flags that must be set as
+# well as their clears. A wrap at 2^32 takes no less than 4.3 s of
+# simulated time, which no bench run reaches.
+WRAP_SCALED := $(QEP_B_ECO2)/wrap_scaled
+wrap_scaled_files = $(shell python3 -c 'import json; d = json.load(open("$(QEP_B_ECO2_SOURCES)/design.json")); \
+	print(" ".join(d["files"]))')
+
+# Copy the ECO's sources to $(1) with the flags at 2^8 and, if $(2) is 1,
+# the model's wrap at 2^8, and list the files to simulate
+define wrap_scaled_copy
+rm -rf $(1) && mkdir -p $(1)
+cp -r $(QEP_B_ECO2_SOURCES)/rtl $(QEP_B_ECO2_SOURCES)/tb $(1)/
+sed -i -f tests/cases/wrap_flags_at_2e8.sed $(1)/rtl/qep_row_counts.sv
+if [ $$(grep -c "_count == 32'h0000_00FF" $(1)/rtl/qep_row_counts.sv) -ne 2 ]; then \
+	echo "wrap flags: FAIL the flags of $(1) are not at 2^8"; exit 1; fi
+if [ "$(2)" = 1 ]; then sed -i -f tests/cases/wrap_model_at_2e8.sed $(1)/tb/qep_model.sv; \
+	grep -q "COUNT_WRAP = 64'h100;" $(1)/tb/qep_model.sv \
+		|| { echo "wrap flags: FAIL the model's wrap of $(1) is not at 2^8"; exit 1; }; fi
+printf '%s\n' $(abspath $(addprefix $(1)/,$(wrap_scaled_files)) $(SIMULATION_MODELS) $(1)/tb/qep_model.sv \
+	$(1)/tb/qep_tb.sv) > $(1)/files.f
+endef
+
+.PHONY: wrap-flags-scaled wrap-flags-scaled-bad
+
+wrap-flags-scaled: $(QEP_B_ECO2)/design.json
+	@$(call wrap_scaled_copy,$(WRAP_SCALED),1)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(QEP_B_ECO2)/design.json"))["bench"]["plusargs"]))' \
+		> $(WRAP_SCALED)/runs.txt
+	@echo "wrap flags: $$(wc -l < $(WRAP_SCALED)/runs.txt) bench runs with the flags and the model's wrap at 2^8"
+	@failed=0; set_reads=0; while read -r args; do \
+		name=$$(echo "$$args" | tr -c 'a-z0-9\n' '_'); \
+		( $(call run_bench,$(WRAP_SCALED),$$args,$$name) ); \
+		judged=$$(sed -n 's/^\([0-9]*\) status reads checked for the wrap flags, \([0-9]*\) with .*/\1 \2/p' \
+			$(WRAP_SCALED)/$$name.log); \
+		if [ "$$(tail -1 $(WRAP_SCALED)/$$name.log)" = "BENCH PASS" ] && [ -n "$$judged" ]; then \
+			echo "wrap flags: $$args passes, $${judged% *} status reads judged, $${judged#* } with a flag set"; \
+			set_reads=$$((set_reads + $${judged#* })); \
+		else \
+			echo "wrap flags: FAIL $$args"; grep -m 3 'BENCH FAIL' $(WRAP_SCALED)/$$name.log; failed=1; \
+		fi; \
+	done < $(WRAP_SCALED)/runs.txt; \
+	if [ $$set_reads -eq 0 ]; then echo "wrap flags: FAIL no status read had a flag that must be set"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "wrap flags: every run passes with the wrap at 2^8, $$set_reads reads with a flag set"
+
+# the same with the model's wrap left at 2^32, which must fail on both flags
+wrap-flags-scaled-bad: $(QEP_B_ECO2)/design.json
+	@$(call wrap_scaled_copy,$(WRAP_SCALED)_bad,0)
+	@echo "wrap flags: the reload run with the flags at 2^8 and the model's wrap at 2^32"
+	@$(call run_bench,$(WRAP_SCALED)_bad,+test=reload,reload)
+	@if [ "$$(tail -1 $(WRAP_SCALED)_bad/reload.log)" = "BENCH PASS" ]; then \
+		echo "wrap flags: the run with flags the model does not expect passed"; exit 1; fi
+	@grep -m 1 'rows issued wrapped 1, executed between cycles .*, expected 0' $(WRAP_SCALED)_bad/reload.log
+	@grep -q 'rows kept wrapped 1, executed between cycles .*, expected 0' $(WRAP_SCALED)_bad/reload.log
+	@echo "wrap flags: the run with flags the model does not expect fails as it must"
+
 # GDS from the routed DEF with the cells' own layouts. The SRAM abstracts
 # have no layout, so they stay empty cells.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -579,7 +685,7 @@ ci:
 	bash scripts/run_ci.sh
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G1G2) $(QEP_B)
+	rm -rf $(BUILD) $(ECO) $(G1G2) $(QEP_B) $(QEP_B_ECO2)
 
 # hand-off views
 
