@@ -55,6 +55,24 @@ eco_function_done() {
   return "${status}"
 }
 
+# ECO 2 on derivative B, the wrap flags, from its own patched copy, beside
+# the rest as well
+eco2_function() {
+  make b-eco2-sources \
+    && signoff run signoff/qep_b_eco2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4 \
+      --out build/signoff/ci-eco2-function
+}
+eco2_function > build/ci-eco2-function.log 2>&1 &
+eco2_function_pid=$!
+
+# wait for ECO 2's function checks and show their log
+eco2_function_done() {
+  local status=0
+  wait "${eco2_function_pid}" || status=$?
+  cat build/ci-eco2-function.log
+  return "${status}"
+}
+
 # function checks of the sign-off command
 check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci-function
 
@@ -113,7 +131,15 @@ check b-spares-rejects-bad-input make check-spares-bad
 # the framing run with its sweep bounded to one try
 check framing-bound-rejects-one-try make framing-bound-bad
 
+# ECO 2: the wrap flags proved on the count unit, and the bench's flag
+# check at a wrap of 2^8, each with its bad input
+check wrap-flags-proof make wrap-flags-proof
+check wrap-flags-proof-rejects-bad make wrap-flags-proof-bad
+check wrap-flags-scaled make wrap-flags-scaled
+check wrap-flags-scaled-rejects-bad make wrap-flags-scaled-bad
+
 check eco1-function eco_function_done
+check eco2-function eco2_function_done
 
 echo "failed checks: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
