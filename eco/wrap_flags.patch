@@ -51,7 +51,7 @@ index a81904c..54d79d7 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 18d1e83..cf817d7 100644
+index 18d1e83..76c39d1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,7 +8,7 @@ The core clock runs at the period given by ``+period_ns`` (1 ns). The ring clock
@@ -90,17 +90,28 @@ index 18d1e83..cf817d7 100644
  - The exact edge of a count read in mid-traffic. The bench judges such a read against the range its execution window allows, and it checks exact values only in a stopped block.
  
  Mutants
-@@ -149,6 +160,48 @@ Seed   Mutant                                                           Why no t
+@@ -149,6 +160,59 @@ Seed   Mutant                                                           Why no t
  5      write enable of one column-buffer bank stuck at 1                the bank writes only at addresses it is reading, which return the old word, and every address is written again before its next read
  ====== ================================================================ ===========================================================
  
 +Mutants of the wrap flags
 +~~~~~~~~~~~~~~~~~~~~~~~~~
 +
-+On the copy with the wrap flags, the sign-off's own draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic, with 3 more proved equivalent, and none of them lay in the flag logic. Coverage reached 568 of 572 lines and 216 of 218 branches. What it missed are the two branches that set the flags (``qep_row_counts.sv`` lines 62, 63, 69 and 70), which only a wrap takes::
++The draws over the whole design were made on the copy with the wrap flags, from the project's root, with::
 +
 +    make b-eco2-sources
 +    signoff run signoff/qep_b_eco2.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco2-function
++    signoff run signoff/qep_b_eco2.toml --only mutants --seed N -j 4 --out build/signoff/eco2-mut-N
++
++=========== ========== =========== ===========================================================
++Seed        All        Control     Mutants in the flag logic
++=========== ========== =========== ===========================================================
++none        30 of 30   20 of 20    none
++1           30 of 30   19 of 20    1, caught: the value that ``clear`` gives ``kept_wrapped`` stuck at 1
++2           30 of 30   20 of 20    none
++=========== ========== =========== ===========================================================
++
++The draw without a seed also proved 3 mutants equivalent, and the one with seed 1 set 1 aside. The survivor of seed 1 is ``beat_write`` stuck at 1 as the load condition of ``u_obuf.station_data``, which the table of release 1.1's survivors above explains. Coverage reached 568 of 572 lines and 216 of 218 branches. What it missed are the two branches that set the flags (``qep_row_counts.sv`` lines 62, 63, 69 and 70), which only a wrap takes.
 +
 +To reach the flag logic, four more draws were made in the count unit alone, with no seed and with seeds 1 to 3 (``--only mutants --seed N -j 4 --out build/signoff/eco2-flags-mut-N``). Their configuration is that of ``signoff/qep_b_eco2.toml`` without its tables, plus a ``[[mutants.keep]]`` entry for each other module that has instances (``qep_cbuf``, ``qep_cfg``, ``qep_dchan``, ``qep_grid``, ``qep_obuf``, ``qep_ocbar``, ``qep_rcarry``, ``qep_reset_sync`` and ``qep_ring_node``). The top cannot be kept, so its wiring was drawn as well. Such draws do not meet the bars, and they serve only to list survivors.
 +
