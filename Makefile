@@ -903,7 +903,6 @@ bench-edges-bad:
 # metal on B's routed layout, which make b rebuilds byte-equal to release
 # 1.4. Only the new wiring is routed, on M2 to M5, and every other net
 # keeps its wires (Mangaia-QEP specification, section ECO 2).
-QEP_B_ECO2 ?= build/qep_b_eco2
 ECO2_STAMPS := $(QEP_B_ECO2)/layout_stamps
 eco2_layout = BUILD_DIR=$(QEP_B) ECO_DIR=$(QEP_B_ECO2)
 
