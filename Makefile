@@ -797,10 +797,8 @@ B_LAYOUT ?= $(QEP_B)
 B_CHECKS ?= $(QEP_B)/checks
 B_DEF ?= $(call first_built,$(B_LAYOUT)/6_final.def $(B_LAYOUT)/3_1_gpl.def)
 B_CHAINS ?= $(if $(findstring 6_final,$(B_DEF)),$(B_LAYOUT)/4_cts_scan_chains.txt,$(B_LAYOUT)/scan_chains.txt)
-# B's outline (Mangaia-QEP specification, section Derivative B), and the
-# pitch of the grid on which the flow puts its spare groups
+# B's outline (Mangaia-QEP specification, section Derivative B)
 QEP_B_PLAN := --outline 200.448 160.380 --aspect 1.25 --max-width 201
-SPARES_PITCH ?= 19.0
 RELEASE_GPL_DEF ?= $(RELEASE)/3_1_gpl.def
 
 .PHONY: b-check-floorplan b-check-floorplan-bad check-spares check-spares-bad
@@ -840,13 +838,12 @@ check-spares:
 	python3 scripts/check_spares.py --def $(B_DEF) --spares $(B_LAYOUT)/spares.txt \
 		--logic-cells $(B_LAYOUT)/1_logic_cells.txt \
 		--chains $(wildcard $(B_LAYOUT)/scan_chains.txt $(B_LAYOUT)/4_cts_scan_chains.txt) \
-		--pitch $(SPARES_PITCH) --table $(B_CHECKS)/spares.csv 2>&1 | tee $(B_CHECKS)/spares.log
+		--table $(B_CHECKS)/spares.csv 2>&1 | tee $(B_CHECKS)/spares.log
 
 # the same on copies of the DEF with group 26 removed, moved into the
 # south-east corner, and with its NAND output driving its inverter
 run_spares_bad = python3 scripts/check_spares.py --def $(B_CHECKS)/spares_$(1).def --spares $(B_LAYOUT)/spares.txt \
-	--logic-cells $(B_LAYOUT)/1_logic_cells.txt --chains $(B_CHAINS) --pitch $(SPARES_PITCH) \
-	> $(B_CHECKS)/spares_$(1).log 2>&1
+	--logic-cells $(B_LAYOUT)/1_logic_cells.txt --chains $(B_CHAINS) > $(B_CHECKS)/spares_$(1).log 2>&1
 
 check-spares-bad:
 	@mkdir -p $(B_CHECKS)

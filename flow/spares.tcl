@@ -129,11 +129,14 @@ while {[llength [set points [spare_points $pitch]]] < $target} {
   set pitch [expr {$pitch - 0.25}]
 }
 
+# List the pitch ahead of the groups, for the spares check
+set report [open $build/spares.txt w]
+puts $report [format "pitch %.2f" $pitch]
+
 # Place each group at its point, gates marked against repair. The flops
 # stay unmarked, because a marked flop stops the tree builder, and take
 # core_clk as any register does, so that the tree gives each a nearby leaf.
 set clock_net [[$block findBTerm core_clk] getNet]
-set report [open $build/spares.txt w]
 set spare_area 0.0
 set group 0
 foreach point $points {

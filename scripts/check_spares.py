@@ -64,13 +64,16 @@ def kit_base(master):
 
 def read_list(path):
     groups = {}
+    pitch = None
     current = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "group" and len(words) == 4:
+            if words[0] == "pitch" and len(words) == 2 and pitch is None and not groups:
+                pitch = float(words[1])
+            elif words[0] == "group" and len(words) == 4:
                 current = {"x": float(words[2]), "y": float(words[3]), "cells": []}
                 groups[words[1]] = current
             elif len(words) == 2 and line.startswith("  ") and current is not None:
@@ -79,7 +82,9 @@ def read_list(path):
                 raise CheckError(f"{path}:{number}: cannot read the line {line.rstrip()!r}")
     if not groups:
         raise CheckError(f"{path} lists no group")
-    return groups
+    if pitch is None or pitch <= 0:
+        raise CheckError(f"{path} gives no pitch line ahead of its groups")
+    return groups, pitch
 
 
 def read_logic_cells(path):
@@ -99,6 +104,7 @@ class Context:
         self.netlist = None
         self.groups = defaultdict(dict)
         self.listed = {}
+        self.pitch = None
 
     def say(self, text):
         print(f"  {text}", flush=True)
@@ -122,7 +128,7 @@ def load(context):
         if match:
             context.groups[match.group(1)][match.group(2)] = name
     print(f"reading {args.spares}", flush=True)
-    context.listed = read_list(args.spares)
+    context.listed, context.pitch = read_list(args.spares)
 
 
 def check_groups(context):
@@ -367,7 +373,7 @@ def check_grid(context, centres):
     """Every point of the grid where a group stands clear of the macros holds one, and no group stands elsewhere."""
     design = context.design
     dbu = design["dbu"]
-    pitch = context.args.pitch
+    pitch = context.pitch
     core = floorplan.core_box(design, context.lef)
     width = core[2] - core[0]
     height = core[3] - core[1]
@@ -412,7 +418,7 @@ def check_grid(context, centres):
 
 def check_spread(context):
     failures = []
-    pitch = context.args.pitch
+    pitch = context.pitch
     centres = {}
     drift = (0.0, None)
     for prefix, cells in sorted(context.groups.items()):
@@ -497,10 +503,9 @@ def list_groups(context, table):
 def main():
     parser = argparse.ArgumentParser(description="Hold the spare cells of a placed or routed DEF to their plan.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--spares", required=True, help="the flow's list of groups and cells")
+    parser.add_argument("--spares", required=True, help="the flow's list of the grid pitch, groups and cells")
     parser.add_argument("--logic-cells", required=True, help="synthesis report with the logic_cells count")
     parser.add_argument("--chains", nargs="*", default=[], help="chain lists that must hold no spare")
-    parser.add_argument("--pitch", type=float, required=True, help="grid pitch of the groups in um")
     parser.add_argument("--table", help="CSV file for the groups and their places")
     parser.add_argument("--lef", nargs="*", default=None, help="technology, cell and macro LEF files")
     args = parser.parse_args()

@@ -1049,6 +1049,7 @@ def ir_tables(report, drops, notes, run):
 # Spare cells
 
 SPARE_GROUP = re.compile(r"^group (\S+) [-\d.]+ [-\d.]+$")
+SPARE_PITCH = re.compile(r"^pitch [\d.]+$")
 SPARE_CELL = re.compile(r"^\s+(\S+) (\S+)$")
 COMPONENT_LINE = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 LOGIC_CELLS = re.compile(r"^logic_cells\s+(\d+)$", re.M)
@@ -1063,6 +1064,8 @@ def read_spares(path):
             groups.append({"name": group.group(1), "cells": []})
         elif cell and groups:
             groups[-1]["cells"].append((cell.group(1), cell.group(2)))
+        elif SPARE_PITCH.match(line) and not groups:
+            continue
         elif line.strip():
             fail(f"{path}, line {number}: cannot read {line!r}")
     if not groups:
