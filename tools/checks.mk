@@ -20,9 +20,11 @@ first_built = $(firstword $(wildcard $(1)) $(lastword $(1)))
 # once it exists, with the chain list $(2), logged to $(3). Chains invert at
 # every flop, and the bench expects that. Each clock shifts its own chains
 # while the other is held low. Spare flops are listed apart in the log, and
-# SCAN_SPARES=1 makes their absence a failure.
+# SCAN_SPARES=1 makes their absence a failure. SCAN_USED names an ECO's
+# table of used spares, whose flops stand in the chains.
 SCAN_NETLIST ?= $(call first_built,$(BUILD)/6_final.v $(BUILD)/3_1_gpl.v)
 SCAN_SPARES ?=
+SCAN_USED ?=
 # The clock tree stage orders the chains again by clock leaf, so a routed
 # netlist takes that stage's list
 SCAN_CHAINS ?= $(if $(findstring 6_final,$(SCAN_NETLIST)),$(BUILD)/4_cts_scan_chains.txt,$(BUILD)/scan_chains.txt)
@@ -31,7 +33,7 @@ run_scan_sim = mkdir -p $(CHECKS) && start=$$SECONDS \
 	&& python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --netlist $(1) --out $(CHECKS)/cells.v \
 		--file-list $(CHECKS)/cells.f \
 	&& python3 scripts/scan_chains.py --chains $(2) --plusargs $(CHECKS)/scan_chains.f --netlist $(1) \
-		$(if $(SCAN_SPARES),--expect-spares) | tee $(CHECKS)/$(3).log \
+		$(if $(SCAN_SPARES),--expect-spares) $(if $(SCAN_USED),--used $(SCAN_USED)) | tee $(CHECKS)/$(3).log \
 	&& echo "scan sim: simulating $(1)" \
 	&& timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) \
 		--build-threads $(CHECK_THREADS) --top scan_shift_tb -f $(CHECKS)/cells.f -f $(CHECKS)/scan_chains.f \
