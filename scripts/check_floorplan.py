@@ -1082,7 +1082,16 @@ def check_scan(context):
     chains, claimed = read_chains(context.chains)
     failures = []
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
-    spare_flops = sorted(name for name in scan_flops if SPARE_NAME.match(name))
+    used = []
+    if context.args.used:
+        import used_spares
+        used = sorted(name for name, row in used_spares.read_used(context.args.used).items() if row["kind"] == "flop")
+        for name in used:
+            if name not in scan_flops or not SPARE_NAME.match(name):
+                failures.append(f"used {name} of {context.args.used} is no spare flop of the DEF")
+
+    # Used spare flops stand in the chains as any scan flop does
+    spare_flops = sorted(name for name in scan_flops if SPARE_NAME.match(name) and name not in used)
     scan_flops -= set(spare_flops)
     plain_flops = [name for name, c in design["components"].items()
                    if re.match(r"(DFF|DHL|DLL)", c["master"])]
@@ -1136,6 +1145,8 @@ def check_scan(context):
     if missing:
         failures.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
     context.say(f"{len(scan_flops)} scan flops, {sum(len(f) for f in chains.values())} in chains")
+    for name in used:
+        context.say(f"used spare flop {name} in chain {', '.join(str(i) for i in placed.get(name, [])) or 'none'}")
     if spare_flops or context.args.spares:
         chained = sorted(set(spare_flops) & set(placed))
         context.say(f"{len(spare_flops)} spare flops apart from the chains, {len(chained)} of them in a chain"
@@ -1210,6 +1221,8 @@ def main():
     parser.add_argument("--spares", action="store_true",
                         help="the placed DEF holds spare cells: state the utilization with them and "
                         "require spare flops outside the chains")
+    parser.add_argument("--used", help="table of the spares that an ECO takes into use, whose flops stand in "
+                        "the chains")
     args = parser.parse_args()
     folder = os.path.dirname(args.def_file)
     args.floorplan_def = args.floorplan_def or os.path.join(folder, "2_floorplan.def")

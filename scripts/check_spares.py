@@ -10,6 +10,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as floorplan  # noqa: E402
+import used_spares  # noqa: E402
 
 # Cells of a group by kind, as kit cells without their threshold flavor
 KINDS = {
@@ -22,6 +23,7 @@ KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 TIE_PIN = "L"
 FLOP_TIED = ("D", "SI", "SE")
 CLOCK_PORT = "core_clk"
+SCAN_ENABLE_PORT = "scan_en"
 
 # The flow aims at one spare gate or flop for every hundred cells that it
 # counts at the floorplan, buffers and ties included, and never places
@@ -105,6 +107,7 @@ class Context:
         self.groups = defaultdict(dict)
         self.listed = {}
         self.pitch = None
+        self.used = {}
 
     def say(self, text):
         print(f"  {text}", flush=True)
@@ -129,6 +132,9 @@ def load(context):
             context.groups[match.group(1)][match.group(2)] = name
     print(f"reading {args.spares}", flush=True)
     context.listed, context.pitch = read_list(args.spares)
+    if args.used:
+        print(f"reading {args.used}", flush=True)
+        context.used = used_spares.read_used(args.used)
 
 
 def check_groups(context):
@@ -187,6 +193,75 @@ def clock_path(netlist, net):
     return None, path + ["too deep"]
 
 
+def scan_enable_path(netlist, net):
+    """True where the scan enable port drives a net in its own polarity through buffers and inverters alone.
+    Repair puts inverter pairs into the scan enable tree as well as buffers."""
+    inverted = False
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return False
+        if driver[0] == "PIN":
+            return driver[1] == SCAN_ENABLE_PORT and not inverted
+        inst = driver[0]
+        if not floorplan.is_repeater(netlist, inst):
+            return False
+        inverted ^= netlist.master(inst).startswith("INV")
+        net = netlist.pin_net[inst].get(netlist.signal_inputs(inst)[0])
+        if net is None:
+            return False
+    return False
+
+
+def judge_used(context, inst, kind, tree, counts):
+    """A used spare by its new connections: inputs driven and off the tie nets, outputs loaded, and a flop
+    clocked from a core_clk leaf with SE behind scan_en."""
+    failures = []
+    design = context.design
+    netlist = context.netlist
+    row = context.used[inst]
+    pins = floorplan.macro_of(context.lef, design["components"][inst]["master"])["pins"]
+    for pin, info in sorted(pins.items()):
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net = netlist.pin_net[inst].get(pin)
+        before = len(failures)
+        if net is None:
+            failures.append(f"used {inst} {pin} is open")
+            continue
+        if info["direction"] == "OUTPUT":
+            drivers = [p for p in design["nets"][net]["pins"] if p[0] != "PIN" and p != (inst, pin)
+                       and floorplan.macro_of(context.lef, design["components"][p[0]]["master"])["pins"]
+                       .get(p[1], {}).get("direction") == "OUTPUT"]
+            loads = [p for p in netlist.loads.get(net, []) if p != (inst, pin)]
+            if drivers:
+                failures.append(f"used {inst} output {pin} shares net {net} with the driver {'/'.join(drivers[0])}")
+            if not loads:
+                failures.append(f"used {inst} output {pin} drives {net}, which has no load")
+            if floorplan.plain(net) != floorplan.plain(row["signal"]):
+                failures.append(f"used {inst} output {pin} drives {net}, where the table gives {row['signal']}")
+            counts["outputs"] += len(failures) == before
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            failures.append(f"used {inst} input {pin} is on {net}, which nothing drives")
+        elif driver[0] != "PIN" and netlist.master(driver[0]).startswith("TIE"):
+            failures.append(f"used {inst} input {pin} is on the tie net {net}")
+        elif kind == "flop" and pin == "CLK":
+            root, path = clock_path(netlist, net)
+            if root != CLOCK_PORT or (tree and not path):
+                failures.append(f"used {inst} CLK is on {net}, which is no {CLOCK_PORT} leaf")
+            if floorplan.plain(net) != floorplan.plain(row["leaf"]):
+                failures.append(f"used {inst} CLK is on {net}, where the table gives the leaf {row['leaf']}")
+            counts["clocks"] += len(failures) == before
+        elif kind == "flop" and pin == "SE" and not scan_enable_path(netlist, net):
+            failures.append(f"used {inst} SE is on {net}, which {SCAN_ENABLE_PORT} does not drive in its own "
+                            "polarity through buffers and inverters alone")
+        else:
+            counts["inputs"] += 1
+    return failures
+
+
 def check_connections(context):
     failures = []
     design = context.design
@@ -202,6 +277,7 @@ def check_connections(context):
     depths = defaultdict(int)
     open_outputs = 0
     tied_inputs = 0
+    used_counts = defaultdict(int)
     for prefix in sorted(context.groups):
         cells = context.groups[prefix]
         members = set(cells.values())
@@ -215,6 +291,9 @@ def check_connections(context):
             failures.append(f"tie net {low} of group {prefix} also reaches {', '.join(strangers[:3])}")
         for kind, inst in sorted(cells.items()):
             if kind not in KINDS or kind == "tie":
+                continue
+            if inst in context.used:
+                failures += judge_used(context, inst, kind, tree, used_counts)
                 continue
             pins = floorplan.macro_of(lef, design["components"][inst]["master"])["pins"]
             for pin, info in sorted(pins.items()):
@@ -246,6 +325,11 @@ def check_connections(context):
                 else:
                     failures.append(f"{inst} has an unplanned input {pin}")
     context.say(f"{tied_inputs} inputs on their group's tie net, {open_outputs} outputs open")
+    if context.used:
+        context.say(f"{len(context.used)} used spares judged by their new connections: "
+                    f"inputs driven off the tie nets {used_counts['inputs']}, "
+                    f"outputs loaded on their signal {used_counts['outputs']}, "
+                    f"flop clocks on their leaf {used_counts['clocks']}")
     context.say("spare flop clocks: " + ", ".join(f"{count} behind {depth} buffers"
                                                   for depth, count in sorted(depths.items())))
     return failures
@@ -254,15 +338,57 @@ def check_connections(context):
 def check_chains(context):
     failures = []
     spares = {inst for cells in context.groups.values() for inst in cells.values()}
+    used_flops = sorted(inst for inst, row in context.used.items() if row["kind"] == "flop")
     for path in context.args.chains:
         chains, _ = floorplan.read_chains(path)
         flops = sum(len(names) for names in chains.values())
         found = [(index, inst) for index, names in sorted(chains.items()) for inst in names if inst in spares]
         for index, inst in found:
-            failures.append(f"{inst} is in chain {index} of {path}")
+            if inst not in used_flops:
+                failures.append(f"{inst} is in chain {index} of {path}")
         context.say(f"{path}: {len(chains)} chains of {flops} flops, {len(found)} spare cells among them")
+
+        # Each used flop stands in exactly one chain of the list
+        for inst in used_flops:
+            where = [index for index, names in sorted(chains.items()) for name in names if name == inst]
+            if len(where) != 1:
+                failures.append(f"used {inst} is in {len(where)} chains of {path}, not in exactly one"
+                                + (f" ({', '.join(str(index) for index in where)})" if where else ""))
+            else:
+                place = chains[where[0]].index(inst)
+                context.say(f"used {inst} in chain {where[0]} at place {place} of {len(chains[where[0]])}")
     if not context.args.chains:
         failures.append("no chain list given")
+    return failures
+
+
+def check_usage(context, table):
+    """Spares used and left by group, with the table's rows held to the DEF."""
+    failures = []
+    kinds = [kind for kind in KINDS if kind != "tie"]
+    for inst, row in sorted(context.used.items()):
+        if context.groups.get(row["group"], {}).get(row["kind"]) != inst:
+            failures.append(f"{inst} of {context.args.used} is no spare cell of the DEF")
+    rows = []
+    left = defaultdict(int)
+    for prefix in sorted(context.groups):
+        cells = context.groups[prefix]
+        used = [kind for kind in kinds if cells.get(kind) in context.used]
+        spare = [kind for kind in kinds if kind in cells and kind not in used]
+        for kind in spare:
+            left[kind] += 1
+        rows.append((prefix, used, spare))
+        if used:
+            context.say(f"{prefix}  used {' '.join(used)}  left {' '.join(spare) or 'none'}")
+    touched = sum(1 for _, used, _ in rows if used)
+    context.say(f"spares used {len(context.used)}, groups touched {touched}, groups untouched {len(rows) - touched}")
+    context.say("left by kind: " + ", ".join(f"{kind} {left[kind]}" for kind in kinds))
+    if table:
+        with open(table, "w") as out:
+            out.write("group,used,left,used_count,left_count\n")
+            for prefix, used, spare in rows:
+                out.write(f"{prefix},{' '.join(used)},{' '.join(spare)},{len(used)},{len(spare)}\n")
+        context.say(f"table of spares used and left written to {table}")
     return failures
 
 
@@ -507,12 +633,14 @@ def main():
     parser.add_argument("--logic-cells", required=True, help="synthesis report with the logic_cells count")
     parser.add_argument("--chains", nargs="*", default=[], help="chain lists that must hold no spare")
     parser.add_argument("--table", help="CSV file for the groups and their places")
+    parser.add_argument("--used", help="tab-separated table of the spares that an ECO takes into use")
+    parser.add_argument("--usage", help="CSV file for the spares used and left by group, with --used")
     parser.add_argument("--lef", nargs="*", default=None, help="technology, cell and macro LEF files")
     args = parser.parse_args()
     args.lef = args.lef or floorplan.default_lefs()
 
     context = Context(args)
-    errors = (OSError, CheckError, floorplan.CheckError, ValueError, IndexError, KeyError)
+    errors = (OSError, CheckError, floorplan.CheckError, used_spares.TableError, ValueError, IndexError, KeyError)
     try:
         load(context)
     except errors as error:
@@ -527,6 +655,8 @@ def main():
         ("count", check_count),
         ("spread", check_spread),
     ]
+    if args.used:
+        checks.insert(1, ("usage", lambda c: check_usage(c, args.usage)))
     failed = []
     for name, check in checks:
         print(f"check {name}", flush=True)
