@@ -886,3 +886,123 @@ b-own-checks: $(QEP_B)/design.json
 	done; \
 	if [ -n "$$failed" ]; then echo "b own checks: FAIL$$failed"; exit 1; fi; \
 	echo "b own checks: every part passed"
+
+# ECO 2 checks
+
+# ECO 2 takes spare cells of B into use in metal alone. Its checks read the
+# ECO's layout in B_ECO2, with the table of used spares and the chain list
+# that its script writes, and B's spare list, counts and GDS in B_LAYOUT.
+# Until the ECO exists, make b-eco2-case writes a test case, and
+# B_ECO2=$(B_ECO2_CASE) points the checks at it.
+B_ECO2 ?= build/qep_b_eco2
+B_ECO2_DEF ?= $(B_ECO2)/8_final.def
+B_ECO2_NETLIST ?= $(B_ECO2)/8_final.v
+B_ECO2_USED ?= $(B_ECO2)/7_1_spares_used.tsv
+B_ECO2_CHAINS ?= $(B_ECO2)/7_1_scan_chains.txt
+B_ECO2_GDS ?= $(B_ECO2)/8_final.gds
+B_ECO2_CHECKS ?= $(B_ECO2)/checks
+B_ECO2_CASE := build/qep_b_eco2_case
+B_ECO2_MASKS ?= V1 V2 V3 V4 M2 M3 M4 M5
+LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# The bad table lacks the first used flop, which the checks must then find
+# used without a row
+B_ECO2_BAD_USED := $(B_ECO2_CHECKS)/spares_used_bad.tsv
+eco2_removed = $$(awk -F'\t' '$$2 == "flop" { print $$1; exit }' $(B_ECO2_USED))
+define eco2_bad_table
+mkdir -p $(B_ECO2_CHECKS)
+test -n "$(eco2_removed)" || { echo "eco2: FAIL $(B_ECO2_USED) lists no used flop"; exit 1; }
+awk -F'\t' 'NR == 1 || $$2 != "flop" || removed++' $(B_ECO2_USED) > $(B_ECO2_BAD_USED)
+echo "eco2: $(B_ECO2_BAD_USED) is the table without $(eco2_removed)"
+endef
+
+.PHONY: b-eco2-case check-spares-eco2 check-spares-eco2-bad scan-sim-eco2 scan-chains-eco2-bad b-eco2-check-floorplan \
+	b-eco2-check-floorplan-bad check-gds-layers check-gds-layers-bad
+
+# test case on B's layout: spare_26_nor2 standing in for a NOR2 of the
+# design, spare_26_flop cut into the nearest chain, and a GDS with one
+# square on each planned mask
+b-eco2-case:
+	@python3 tests/cases/eco2_spares_used.py --def $(B_LAYOUT)/6_final.def --netlist $(B_LAYOUT)/6_final.v \
+		--chains $(B_LAYOUT)/4_cts_scan_chains.txt --group spare_26 --out $(B_ECO2_CASE)
+	@$(PYTHON_EXE) tests/cases/gds_shapes_added.py --gds $(B_LAYOUT)/6_final.gds --layer-map $(LAYER_MAP) \
+		--layers $(B_ECO2_MASKS) --out $(B_ECO2_CASE)/8_final.gds
+
+# spare groups of the ECO's layout, the used spares by their new
+# connections, and the spares used and left by group
+run_spares_eco2 = python3 scripts/check_spares.py --def $(B_ECO2_DEF) --spares $(B_LAYOUT)/spares.txt \
+	--logic-cells $(B_LAYOUT)/1_logic_cells.txt --chains $(B_ECO2_CHAINS) --used $(1)
+
+check-spares-eco2:
+	@mkdir -p $(B_ECO2_CHECKS)
+	@echo "eco2 spares: $(B_ECO2_DEF) with $(B_ECO2_USED)"
+	@$(call run_spares_eco2,$(B_ECO2_USED)) --table $(B_ECO2_CHECKS)/spares.csv \
+		--usage $(B_ECO2_CHECKS)/spares_used_left.csv 2>&1 | tee $(B_ECO2_CHECKS)/spares.log
+	@echo "eco2 spares: passed, spares used and left in $(B_ECO2_CHECKS)/spares_used_left.csv"
+
+check-spares-eco2-bad:
+	@$(eco2_bad_table)
+	@if $(call run_spares_eco2,$(B_ECO2_BAD_USED)) > $(B_ECO2_CHECKS)/spares_bad.log 2>&1; then \
+		echo "eco2 spares: the table without $(eco2_removed) passed"; exit 1; fi
+	@grep 'FAIL' $(B_ECO2_CHECKS)/spares_bad.log
+	@grep -q "FAIL $(eco2_removed) output QN is connected" $(B_ECO2_CHECKS)/spares_bad.log
+	@grep -q "FAIL $(eco2_removed) is in chain [0-9]* of $(B_ECO2_CHAINS)" $(B_ECO2_CHECKS)/spares_bad.log
+	@echo "eco2 spares: the table without $(eco2_removed) fails as it must"
+
+# scan shift through every chain of the ECO's netlist, with the used flops
+scan-sim-eco2:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B_ECO2_NETLIST) SCAN_CHAINS=$(B_ECO2_CHAINS) \
+		SCAN_USED=$(B_ECO2_USED) SCAN_SPARES=1 CHECKS=$(B_ECO2_CHECKS)
+
+scan-chains-eco2-bad:
+	@$(eco2_bad_table)
+	@if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B_ECO2_NETLIST) SCAN_CHAINS=$(B_ECO2_CHAINS) \
+		SCAN_USED=$(B_ECO2_BAD_USED) SCAN_SPARES=1 CHECKS=$(B_ECO2_CHECKS)/scan_bad > /dev/null 2>&1; then \
+		echo "eco2 scan: the table without $(eco2_removed) passed"; exit 1; fi
+	@grep 'FAIL' $(B_ECO2_CHECKS)/scan_bad/scan_sim.log
+	@grep -q "FAIL spare flop $(eco2_removed) is listed in chain" $(B_ECO2_CHECKS)/scan_bad/scan_sim.log
+	@echo "eco2 scan: the table without $(eco2_removed) fails as it must"
+
+# floorplan, bands, layers and scan of the ECO's layout at B's outline
+run_floorplan_eco2 = python3 scripts/check_floorplan.py --def $(B_ECO2_DEF) --chains $(B_ECO2_CHAINS) --spares --used $(1)
+
+b-eco2-check-floorplan:
+	@mkdir -p $(B_ECO2_CHECKS)
+	@$(call run_floorplan_eco2,$(B_ECO2_USED)) --floorplan-def $(B_LAYOUT)/2_floorplan.def $(QEP_B_PLAN) 2>&1 \
+		| tee $(B_ECO2_CHECKS)/floorplan.log
+
+b-eco2-check-floorplan-bad:
+	@$(eco2_bad_table)
+	@if $(call run_floorplan_eco2,$(B_ECO2_BAD_USED)) --only scan > $(B_ECO2_CHECKS)/floorplan_bad.log 2>&1; then \
+		echo "eco2 floorplan: the table without $(eco2_removed) passed"; exit 1; fi
+	@grep 'FAIL' $(B_ECO2_CHECKS)/floorplan_bad.log
+	@grep -q "FAIL chain [0-9]* lists 1 spare flops, such as $(eco2_removed)" $(B_ECO2_CHECKS)/floorplan_bad.log
+	@echo "eco2 floorplan: the table without $(eco2_removed) fails as it must"
+
+# Masks of the ECO: the layers on which its GDS differs from B's, held to
+# the planned list and written to the report that the hand-off cites
+check-gds-layers:
+	@mkdir -p $(B_ECO2_CHECKS)
+	@$(PYTHON_EXE) scripts/compare_gds_layers.py --before $(B_LAYOUT)/6_final.gds --after $(B_ECO2_GDS) \
+		--layer-map $(LAYER_MAP) --expect $(B_ECO2_MASKS) --report $(B_ECO2_CHECKS)/gds_layers.rpt
+
+# the same on a copy of B's GDS with squares on M2 and M7, and on B's GDS
+# against itself
+check-gds-layers-bad:
+	@mkdir -p $(B_ECO2_CHECKS)
+	@$(PYTHON_EXE) tests/cases/gds_shapes_added.py --gds $(B_LAYOUT)/6_final.gds --layer-map $(LAYER_MAP) \
+		--layers M2 M7 --out $(B_ECO2_CHECKS)/gds_m2_m7.gds
+	@if $(PYTHON_EXE) scripts/compare_gds_layers.py --before $(B_LAYOUT)/6_final.gds --after $(B_ECO2_CHECKS)/gds_m2_m7.gds \
+		--layer-map $(LAYER_MAP) --expect $(B_ECO2_MASKS) --report $(B_ECO2_CHECKS)/gds_layers_m2_m7.rpt \
+		> $(B_ECO2_CHECKS)/gds_layers_m2_m7.log 2>&1; then \
+		echo "gds layers: the GDS with M7 added passed"; exit 1; fi
+	@grep 'FAIL' $(B_ECO2_CHECKS)/gds_layers_m2_m7.log
+	@grep -q 'FAIL M7 differs, which is not planned' $(B_ECO2_CHECKS)/gds_layers_m2_m7.log
+	@if $(PYTHON_EXE) scripts/compare_gds_layers.py --before $(B_LAYOUT)/6_final.gds --after $(B_LAYOUT)/6_final.gds \
+		--layer-map $(LAYER_MAP) --expect $(B_ECO2_MASKS) --report $(B_ECO2_CHECKS)/gds_layers_same.rpt \
+		> $(B_ECO2_CHECKS)/gds_layers_same.log 2>&1; then \
+		echo "gds layers: B's GDS against itself passed"; exit 1; fi
+	@grep -c 'FAIL .* is planned and does not differ' $(B_ECO2_CHECKS)/gds_layers_same.log \
+		| grep -qx '$(words $(B_ECO2_MASKS))'
+	@grep -q 'masks that differ: none' $(B_ECO2_CHECKS)/gds_layers_same.log
+	@echo "gds layers: the GDS with M7 added and B's GDS against itself fail as they must"
