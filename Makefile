@@ -930,7 +930,8 @@ $(ECO2_STAMPS)/map.md5: $(QEP_B)/6_final.odb $(QEP_B)/4_cts_scan_chains.txt $(QE
 	$(stamp)
 
 $(QEP_B_ECO2)/7_1_map.def $(QEP_B_ECO2)/7_1_map.v $(QEP_B_ECO2)/7_1_scan_chains.txt \
-		$(QEP_B_ECO2)/7_1_spares_used.tsv $(QEP_B_ECO2)/7_1_route.tcl &: $(ECO2_STAMPS)/map.md5
+		$(QEP_B_ECO2)/7_1_spares_used.tsv $(QEP_B_ECO2)/7_1_route.tcl $(QEP_B_ECO2)/7_1_registers.txt &: \
+		$(ECO2_STAMPS)/map.md5
 	@$(eco2_layout) $(call run_layout_logged,eco2_map,$(QEP_B_ECO2)/eco2_map.log)
 
 # new wiring in a scratch session with every other net held
@@ -967,6 +968,51 @@ $(QEP_B_ECO2)/8_final.gds: $(ECO2_STAMPS)/gds.md5
 	@$(PYTHON_EXE) scripts/gds.py --def $(QEP_B_ECO2)/8_final.def --top $(DESIGN) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 		--allow-empty 'fakeram7_256x32|fakeregfile_64x64' --out $@ 2>&1 | tee $(QEP_B_ECO2)/gds.log
+
+# Equivalence of an ECO 2 netlist with the patched RTL. The checker pairs
+# registers by name, so its copy of the netlist gives the two used spare
+# flops the names of the registers that they hold.
+ECO2_EQUIVALENCE_NETLIST ?= $(QEP_B_ECO2)/8_final.v
+ECO2_NAMED = $(QEP_B_ECO2)/checks/$(basename $(notdir $(ECO2_EQUIVALENCE_NETLIST)))_named.v
+
+.PHONY: b-eco2-equivalence
+b-eco2-equivalence: $(QEP_B_ECO2)/design.json
+	@mkdir -p $(QEP_B_ECO2)/checks
+	@python3 scripts/eco2_register_names.py --netlist $(ECO2_EQUIVALENCE_NETLIST) \
+		--registers $(QEP_B_ECO2)/7_1_registers.txt --synth $(QEP_B_ECO2)/1_synth.v --out $(ECO2_NAMED)
+	@$(MAKE) --no-print-directory BUILD=$(QEP_B_ECO2) RTL_FILES="$(qep_b_eco2_rtl_files)" $(QEP_B_SWITCHES) \
+		EQUIVALENCE_NETLIST=$(ECO2_NAMED) equivalence
+
+# The own checks on ECO 2's layout: floorplan, spares with the table of
+# used spares, scan shift through every chain with the two stitched
+# flops, four states on the netlist, the hold table, equivalence with the
+# patched RTL, the flags' property check and the GDS comparison with B.
+# Every part runs, and the command fails if any part fails.
+B_ECO2_FINAL_FILES := 8_final.def 8_final.v 8_final.odb 8_final.gds 7_1_scan_chains.txt 7_1_spares_used.tsv \
+	7_1_registers.txt 1_synth.v
+B_ECO2_OWN_TARGETS := b-eco2-check-floorplan b-eco2-check-floorplan-bad check-spares-eco2 check-spares-eco2-bad \
+	scan-sim-eco2 scan-chains-eco2-bad xcheck-gates-eco2 hold-buffers-eco2 b-eco2-equivalence \
+	wrap-flags-proof wrap-flags-proof-bad check-gds-layers check-gds-layers-bad
+
+.PHONY: b-eco2-own-checks xcheck-gates-eco2 hold-buffers-eco2
+b-eco2-own-checks: $(QEP_B_ECO2)/design.json
+	@for file in $(B_ECO2_FINAL_FILES); do \
+		test -f $(QEP_B_ECO2)/$$file || { echo "eco2 own checks: FAIL $(QEP_B_ECO2)/$$file is missing"; exit 1; }; \
+	done
+	@failed=; \
+	for target in $(B_ECO2_OWN_TARGETS); do \
+		echo "eco2 own checks: $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2 own checks: FAIL$$failed"; exit 1; fi; \
+	echo "eco2 own checks: every part passed"
+
+xcheck-gates-eco2:
+	@$(MAKE) --no-print-directory xcheck-gates XCHECK_NETLIST=$(QEP_B_ECO2)/8_final.v CHECKS=$(QEP_B_ECO2)/checks
+
+hold-buffers-eco2:
+	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) hold-buffers HOLD_DATABASE=$(QEP_B_ECO2)/8_final.odb \
+		HOLD_REPORT=$(QEP_B_ECO2)/hold_buffers.rpt CHECKS=$(QEP_B_ECO2)/checks
 
 # hand-off views of ECO 2, named after their own run
 VIEWS_RUN_B_ECO2 ?= eco2-1

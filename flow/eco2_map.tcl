@@ -38,6 +38,9 @@ set functions {
   held_5_next "held response bit 5 with the flag"
 }
 
+# Registers of the patched RTL that the flops hold
+set registers {issued_wrapped_n u_row_counts.issued_wrapped kept_wrapped_n u_row_counts.kept_wrapped}
+
 # The new signals drive the held response flops in place of their data
 set outputs {held_4_next {held_4_flop D} held_5_next {held_5_flop D}}
 
@@ -475,6 +478,14 @@ dict for {signal inst} $mapping {
   puts $table [join [list [$inst getName] $kind $group eco2_$signal [dict get $functions $signal] $leaf] \t]
 }
 close $table
+
+# Spare flops and the RTL registers that they hold, for the equivalence
+# check's copy of the netlist
+set names [open $eco/7_1_registers.txt w]
+dict for {signal register} $registers {
+  puts $names "[[dict get $mapping $signal] getName] $register"
+}
+close $names
 
 # Route plan for the next stage
 set plan [open $eco/7_1_route.tcl w]
