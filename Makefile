@@ -597,7 +597,8 @@ SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 
 # Release 1.0 is built and signed off first, then ECO 1 on its routed
-# layout, then the 1.2 GHz grade and derivative B. The released
+# layout, then the 1.2 GHz grade, derivative B and ECO 2 on B's routed
+# layout. The released
 # layouts are held to the hashes of their releases once all are built, and
 # the grade and B are signed off last. Every sign-off and every set of own
 # checks runs, and the first failure decides the exit code. Each level's
@@ -614,19 +615,23 @@ signoff:
 	$(MAKE) eco1-own-checks; eco_checks=$$?; \
 	$(MAKE) g1g2 g1g2-views; grade_build=$$?; \
 	$(MAKE) b b-views; b_build=$$?; \
+	$(MAKE) b-eco2-sources b-eco2-synth b-eco2-layout b-eco2-views; eco2_build=$$?; \
 	$(MAKE) check-released-layouts check-released-layouts-bad; layouts=$$?; \
 	signoff run signoff/qep_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
 	$(MAKE) g1g2-own-checks; grade_checks=$$?; \
 	signoff run signoff/qep_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); b=$$?; \
 	$(MAKE) b-own-checks; b_checks=$$?; \
+	signoff run signoff/qep_b_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); eco2=$$?; \
+	$(MAKE) b-eco2-own-checks; eco2_checks=$$?; \
 	echo "signoff: release 1.0 $$release, own checks $$release_checks; ECO 1 build $$eco_build, sign-off $$eco," \
 		"own checks $$eco_checks; released layouts $$layouts; grade 1g2 build $$grade_build, sign-off $$grade," \
-		"own checks $$grade_checks; derivative B build $$b_build, sign-off $$b, own checks $$b_checks"; \
+		"own checks $$grade_checks; derivative B build $$b_build, sign-off $$b, own checks $$b_checks;" \
+		"ECO 2 build $$eco2_build, sign-off $$eco2, own checks $$eco2_checks"; \
 	for code in $$release $$release_checks $$eco_build $$eco $$eco_checks $$layouts $$grade_build $$grade \
-		$$grade_checks $$b_build $$b $$b_checks; do [ $$code -eq 0 ] || exit $$code; done
+		$$grade_checks $$b_build $$b $$b_checks $$eco2_build $$eco2 $$eco2_checks; do [ $$code -eq 0 ] || exit $$code; done
 
-# The DEFs of release 1.0, of ECO 1, of the 1.2 GHz grade and, once
-# released, of derivative B against those of their releases
+# The DEFs of release 1.0, of ECO 1, of the 1.2 GHz grade, of derivative
+# B and, once released, of ECO 2 against those of their releases
 RELEASED_LAYOUTS ?= runs/released_layouts.md5
 
 .PHONY: check-released-layouts check-released-layouts-bad
@@ -646,6 +651,8 @@ check-released-layouts-bad:
 	@grep -qx 'build/qep_1g2/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log
 	@if grep -q '^[0-9a-f]*  build/qep_b/' $(RELEASED_LAYOUTS); then \
 		grep -qx 'build/qep_b/6_final.def: OK' $(BUILD)/checks/released_layouts_bad.log; fi
+	@if grep -q '^[0-9a-f]*  build/qep_b_eco2/' $(RELEASED_LAYOUTS); then \
+		grep -qx 'build/qep_b_eco2/8_final.def: OK' $(BUILD)/checks/released_layouts_bad.log; fi
 	@echo "released layouts: the list with a wrong hash fails as it must"
 
 # The project's own checks beside the sign-off command, on the final layout
@@ -1013,6 +1020,11 @@ xcheck-gates-eco2:
 hold-buffers-eco2:
 	@$(MAKE) --no-print-directory $(QEP_B_SETTINGS) hold-buffers HOLD_DATABASE=$(QEP_B_ECO2)/8_final.odb \
 		HOLD_REPORT=$(QEP_B_ECO2)/hold_buffers.rpt CHECKS=$(QEP_B_ECO2)/checks
+
+# tables of ECO 2's integration notes, from the run that the views name
+.PHONY: b-eco2-notes
+b-eco2-notes: $(QEP_B_ECO2)/8_final.def
+	python3 scripts/eco2_notes.py --eco $(QEP_B_ECO2) --base $(QEP_B) --run $(VIEWS_RUN_B_ECO2) --out doc/generated/b_eco2
 
 # hand-off views of ECO 2, named after their own run
 VIEWS_RUN_B_ECO2 ?= eco2-1

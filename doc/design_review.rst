@@ -9,7 +9,7 @@ Rows G1 to G5 are findings on the plan of the 1.2 GHz grade (Mangaia-QEP specifi
 
 Rows B1 to B6 are findings on the plan of derivative B (Mangaia-QEP specification, section Derivative B), which lays out the function of release 1.1 afresh at 1.0 GHz in an outline of 1.25:1, for a chip that stacks two instances in a column.
 
-Rows F1 to F4 are findings on the plan of ECO 2 (Mangaia-QEP specification, section ECO 2: count wrap flags), which adds the row counts' wrap flags to B's routed layout of release 1.4 in metal alone. ECO 2 is not built yet, so each row marks the place where the run that covers it will be named (from run eco2-N).
+Rows F1 to F4 are findings on the plan of ECO 2 (Mangaia-QEP specification, section ECO 2: count wrap flags), which adds the row counts' wrap flags to B's routed layout of release 1.4 in metal alone. Each row names the runs that cover it: run eco2-1, ECO 2's first layout and sign-off, and run ``release-1.5``.
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +194,19 @@ Rows F1 to F4 are findings on the plan of ECO 2 (Mangaia-QEP specification, sect
      - No bench run can reach a wrap. The sign-off's bench may not reach inside the design, and the gate-level runs use flat netlists with one flop a bit, so no count can be preset near 2^32. Counting up to it takes about 4.3 x 10^9 edges, 4.3 s of simulated time against 40 s for all runs together. None of the flag cases runs, and the mutants of the flag logic survive.
      - high
      - The flags are proved on the patched count unit by a property check with an open model checker, from any count value, as the project's own check (``make wrap-flags-proof``). The same check on a flag that ignores the clear must fail (``make wrap-flags-proof-bad``). The equivalence checks carry the result to the netlists, and every bench run checks bits 4 and 5 at every status read. Flag mutants that no run reaches are listed with the property that covers each, in the testbench notes of ECO 2's patched copy (``tb/README.rst``).
-     - ``make wrap-flags-proof`` and ``make wrap-flags-proof-bad``; the equivalence checks of ECO 2's netlists with the patched RTL; every bench run of ECO 2's sign-off (from run eco2-N)
+     - ``make wrap-flags-proof`` and ``make wrap-flags-proof-bad``; the equivalence checks of ECO 2's netlists with the patched RTL; every bench run of ECO 2's sign-off; all of them in run eco2-1 and in run ``release-1.5``
    * - F2
      - Left out of the chains, the two flag flops are not controlled in capture. The wrap gates cannot then be tested, and bits 4 and 5 of the held response capture an unknown whenever the status word is selected.
      - high
      - Each used spare flop is stitched in metal into the nearest ``core_clk`` chain, with its scan enable from a nearby ``scan_en`` net, its scan input from the link that it cuts and its ``QN`` to the next flop's scan input. The chain count and the scan ports stay those of B.
-     - the scan shift simulation and the four-state check on ECO 2's layout (from run eco2-N)
+     - the scan shift simulation and the four-state check on ECO 2's first mapped netlist and on its layout, in run eco2-1 and in run ``release-1.5``
    * - F3
      - B's own scripts reject a used spare. The chain script stops on any spare flop whose output is connected, and the spares check fails on any spare with a connected output or an input off its tie net.
      - low
      - Both read ECO 2's table of used spares and judge those cells by their new connections. Every other spare is judged as before.
-     - the chain script and the spares check on ECO 2's layout, each also on a bad case with a used spare missing from the table, which must fail (from run eco2-N)
+     - the chain script and the spares check on ECO 2's layout, each also on a bad case with a used spare missing from the table, which must fail, in ECO 2's own checks of run eco2-1 and of run ``release-1.5``
    * - F4
      - A released net that the new logic joins (the counts' clear, a count's bit 31 and its next value, the read path or a scan link) and that has wiring on M6 or M7 loses that wiring if it is routed again whole, and the upper masks change with it.
      - high
-     - A released net keeps its wiring, and only the branch from the new pin to the nearest pin of that net is routed and spliced in. A net is cut only where the cut segment lies on M2 to M5. The GDS comparison gives the masks that changed, and any layer beyond V1 to V4 and M2 to M5 in that list is named with its net and the reason.
-     - the GDS comparison of B and ECO 2, and the layers of the frozen check in ECO 2's sign-off (from run eco2-N)
+     - A released net keeps its wiring, and only the branch from the new pin to the nearest M2 to M5 segment of that net's wiring is routed and spliced in. A net is cut only where it lies on M2 to M5 alone. The GDS comparison gives the masks that changed, and any layer beyond V1 to V4 and M2 to M5 in that list is named with its net and the reason.
+     - the GDS comparison of B and ECO 2 (V1 to V4 and M2 to M5 differ, nothing else), and the layers of the frozen check in ECO 2's sign-off, where V5 to V9 and M6 to M9 pass and M1 stands open because the check counts each new VIA12 as a change of M1; run eco2-1 and run ``release-1.5``

@@ -356,44 +356,46 @@ For each count, the wrap is taken from the count's bit 31 and the next value on 
 
 Bits 4 and 5 join the read path at the held response bits. Each flag is ANDed with the status word's select and the read strobe and ORed into the released bit, which is 0 for the status word. The released read mux and the 2:1 stage of the row counts stay whole.
 
-============================ ================================================================= ======================
+============================ ================================================================= =====================================
 Function                     Logic                                                             Cells
-============================ ================================================================= ======================
-rows issued wrap             bit 31 of rows issued and not its next value                      (from run eco2-N)
-rows issued flag (flop)      not clear and (flag or wrap)                                      (from run eco2-N)
-rows kept wrap               bit 31 of rows kept and not its next value                        (from run eco2-N)
-rows kept flag (flop)        not clear and (flag or wrap)                                      (from run eco2-N)
-status bit 4                 released bit 4 or (issued flag and status select and read strobe) (from run eco2-N)
-status bit 5                 released bit 5 or (kept flag and status select and read strobe)   (from run eco2-N)
-============================ ================================================================= ======================
+============================ ================================================================= =====================================
+rows issued wrap             bit 31 of rows issued and not its next value                      ``spare_01_oa21``
+rows issued flag (flop)      not clear and (flag or wrap)                                      ``spare_01_nor2``, ``spare_01_flop``
+rows kept wrap               bit 31 of rows kept and not its next value                        ``spare_02_oa21``
+rows kept flag (flop)        not clear and (flag or wrap)                                      ``spare_02_nor2``, ``spare_02_flop``
+status bit 4                 released bit 4 or (issued flag and status select and read strobe) ``spare_08_nor2``, ``spare_02_or2``
+status bit 5                 released bit 5 or (kept flag and status select and read strobe)   ``spare_09_nor2``, ``spare_08_or2``
+status select                command address 0x00                                              ``spare_07_nor2``, ``spare_18_and2``,
+                                                                                               ``spare_07_and2``, ``spare_08_nand2``
+============================ ================================================================= =====================================
 
-The kit's scan flop has only an inverted output, so a released net can exist in one polarity only. Where the logic needs the other one, a spare inverter supplies it.
+The kit's scan flop has only an inverted output, so each gate takes its released nets in the polarity that the layout has. The wrap and flag gate is an OA21 on the count's inverted bit 31, its next value and the flag's inverted output, followed by a NOR2 with the clear. The status select is built from two decodes that B already has (address bits 7 to 4 at 0, and bits 3 and 2 at 0) and the address bits 0 and 1. No inverter is needed. The released nets are found in B's netlist by their function (``scripts/eco2_nets.py``), not by name.
 
 Spare cells used
 ^^^^^^^^^^^^^^^^
 
 Each gate takes the nearest unused spare of its kind to the released pins that it joins, from the groups of Derivative B, section Spare cells. A spare flop takes a flag only if its clock leaf is an ungated ``core_clk`` leaf, which a query of the clock tree checks. No cell is added, removed, moved or resized, fillers included, and every spare left unused keeps its tie connections. The layout writes a table of the used spares, and both the scan chain script and the spares check read it. They judge the used cells by their new connections and every other spare as before. The table below takes one row for each used spare.
 
-====================== ====================== ====================== ======================
-Spare cell             Kind                   Place (x, y), um       Function
-====================== ====================== ====================== ======================
-(from run eco2-N)      (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
-====================== ====================== ====================== ======================
+The table is generated from run eco2-1.
+
+.. include:: generated/b_eco2/spares_used.rst
 
 Wiring and masks
 ^^^^^^^^^^^^^^^^
 
-Only the new wiring is routed, and every other net keeps its wires and vias. The new connections are routed on a scratch copy of the layout, read from the DEF with every released net made special so that the router holds it, and their wiring is then spliced into the patched DEF. A released net that gains a load (the counts' clear, a count's bit 31 and its next value, the read path or a scan link) keeps its released wiring, and only the branch from the new pin to the nearest pin of that net is routed. Routed again whole, such a net would lose any wiring that it has on M6 or M7. Where a released net must be cut, at a held response bit or a scan link, the cut segment lies on M2 to M5.
+Only the new wiring is routed, and every other net keeps its wires and vias. The new connections are routed on a scratch copy of the layout, read from the DEF with every released net made special so that the router holds it, and their wiring is then spliced into the patched DEF. A released net that gains a load (the counts' clear, a count's bit 31 and its next value, the read path or a scan link) keeps its released wiring, and only the branch from the new pin to the nearest M2 to M5 segment of that net's wiring is routed, then written as one tree that starts on that segment. Routed again whole, such a net would lose any wiring that it has on M6 or M7. Where a released net must be cut, at a held response bit, a scan link or a spare group's tie net, it has one driver and few loads and lies on M2 to M5 alone, which the script checks, so it is routed again whole there.
 
 New wiring uses V1 to V4 and M2 to M5. M1, V0 and the base layers below them, and V5 to V9 with M6 to M9, are not touched, so eight masks change. A layer-by-layer comparison of B's GDS with that of ECO 2 lists the layers that differ. The list must hold exactly the planned layers, and it goes into the hand-off as the masks to make.
 
-=================================== ============ ======================
-Layers                              Planned      GDS comparison
-=================================== ============ ======================
-base layers, V0, M1                 unchanged    (from run eco2-N)
-V1, V2, V3, V4, M2, M3, M4, M5      changed      (from run eco2-N)
-V5 to V9, M6 to M9                  unchanged    (from run eco2-N)
-=================================== ============ ======================
+=================================== ============ ==============================================
+Layers                              Planned      GDS comparison, run eco2-1
+=================================== ============ ==============================================
+base layers, V0, M1                 unchanged    unchanged (M1 gains via pads inside its pins)
+V1, V2, V3, V4, M2, M3, M4, M5      changed      changed
+V5 to V9, M6 to M9                  unchanged    unchanged
+=================================== ============ ==============================================
+
+The shape counts of each layer are in the integration notes of ECO 2.
 
 Scan stitch
 ^^^^^^^^^^^
@@ -403,9 +405,11 @@ Full scan is kept. Each used spare flop is stitched in metal into the nearest ``
 ====================== ====================== ====================== ======================
 Flop                   Chain                  Length in B            Length in ECO 2
 ====================== ====================== ====================== ======================
-rows issued flag       (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
-rows kept flag         (from run eco2-N)      (from run eco2-N)      (from run eco2-N)
+rows issued flag       9                      899                    901
+rows kept flag         9                      899                    901
 ====================== ====================== ====================== ======================
+
+Both flops went into chain 9, each at the link behind a hold buffer that lay nearest, ahead of ``u_row_counts.kept_count[24]`` and ``u_row_counts.kept_count[22]`` (run eco2-1).
 
 Targets of ECO 2
 ^^^^^^^^^^^^^^^^
@@ -429,8 +433,8 @@ Throughput, latency             one row per cycle, and 21 cycles from the column
 Sign-off of ECO 2
 ^^^^^^^^^^^^^^^^^
 
-``signoff/qep_b_eco2.toml`` signs off the level ``qep-b-eco2`` and includes B's locked limits. Its frozen table starts from B's released DEF and keeps the ports, pins, pin order, outline, base layers and clock tree, with M1, V5 to V9 and M6 to M9 held. Its goals are 0 for cells added, removed, moved and resized, and at most 100 for nets rerouted.
+``signoff/qep_b_eco2.toml`` signs off the level ``qep-b-eco2`` and includes B's locked limits. Its frozen table starts from B's released DEF and keeps the ports, pins, pin order, outline, base layers and clock tree, with M1, V5 to V9 and M6 to M9 held. The sign-off counts every via on M1 as a change of M1, so each VIA12 that joins a spare's M1 pin fails that item although no M1 shape is added. It stands open on the pending list with that reason, and the GDS comparison, which finds the M1 mask equal to B's, holds M1 in its place. Its goals are 0 for cells added, removed, moved and resized, and at most 100 for nets rerouted.
 
-The testbench cannot reach a wrap. 2^32 rows take 4.3 s of simulated time against 40 s for all runs, and the bench may not reach inside the design. The flags are therefore proved on the patched count unit by a property check with SymbiYosys, an open model checker, from any count value (``make wrap-flags-proof``). ``make wrap-flags-proof-bad`` runs the same check on a flag that ignores the clear and must fail. The equivalence checks of ECO 2's netlists with the patched RTL carry the result to the gates. Every bench run checks bits 4 and 5 against the model's flags at every status read, where both read 0.
+The testbench cannot reach a wrap. 2^32 rows take 4.3 s of simulated time against 40 s for all runs, and the bench may not reach inside the design. The flags are therefore proved on the patched count unit by a property check with SymbiYosys (PDR), an open model checker, from any count value (``make wrap-flags-proof``). ``make wrap-flags-proof-bad`` runs the same check on a flag that ignores the clear and must fail. The equivalence checks of ECO 2's netlists with the patched RTL carry the result to the gates. Every bench run checks bits 4 and 5 against the model's flags at every status read, where both read 0.
 
 The layout is held to its plan by the GDS comparison of B and ECO 2, the frozen check's layers, the scan shift simulation and the four-state check on ECO 2's layout. The scan chain script and the spares check run on that layout with the table of used spares, and each also runs on a bad case in which a used spare is missing from the table and must fail there.

@@ -28,7 +28,7 @@ set logic {
   held_5_next          {or2   {A held_5_data B kept_status}}
 }
 set functions {
-  status_high "address bits 7 to 4 and 1 zero" status_low "address bits 3 to 0 zero but bit 1"
+  status_high "address bits 7 to 4 and 1 at 0" status_low "address bits 3, 2 and 0 at 0"
   status_select "status word selected" status_read_n "status word read (low)"
   issued_hold_n "issued flag kept or wrapping (low)" issued_wrapped_next "issued flag next"
   issued_wrapped_n "issued wrap flag" issued_status "status bit 4 read"
