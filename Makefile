@@ -1026,6 +1026,12 @@ hold-buffers-eco2:
 b-eco2-notes: $(QEP_B_ECO2)/8_final.def
 	python3 scripts/eco2_notes.py --eco $(QEP_B_ECO2) --base $(QEP_B) --run $(VIEWS_RUN_B_ECO2) --out doc/generated/b_eco2
 
+# picture of ECO 2's new wiring over B's, around the change
+.PHONY: b-eco2-picture
+b-eco2-picture: $(QEP_B_ECO2)/8_final.gds
+	$(PYTHON_EXE) scripts/picture_eco2.py --before $(QEP_B)/6_final.gds --after $(QEP_B_ECO2)/8_final.gds \
+		--area 105 0 165 60 --out $(QEP_B_ECO2)/eco2_picture.png
+
 # hand-off views of ECO 2, named after their own run
 VIEWS_RUN_B_ECO2 ?= eco2-1
 QEP_B_ECO2_VIEWS = VIEWS_RUN=$(VIEWS_RUN_B_ECO2) VIEWS_DATABASE=$(QEP_B_ECO2)/8_final.odb \
