@@ -209,4 +209,4 @@ Rows F1 to F4 are findings on the plan of ECO 2 (Mangaia-QEP specification, sect
      - A released net that the new logic joins (the counts' clear, a count's bit 31 and its next value, the read path or a scan link) and that has wiring on M6 or M7 loses that wiring if it is routed again whole, and the upper masks change with it.
      - high
      - A released net keeps its wiring, and only the branch from the new pin to the nearest M2 to M5 segment of that net's wiring is routed and spliced in. A net is cut only where it lies on M2 to M5 alone. The GDS comparison gives the masks that changed, and any layer beyond V1 to V4 and M2 to M5 in that list is named with its net and the reason.
-     - the GDS comparison of B and ECO 2 (V1 to V4 and M2 to M5 differ, nothing else), and the layers of the frozen check in ECO 2's sign-off, where V5 to V9 and M6 to M9 pass and M1 stands open because the check counts each new VIA12 as a change of M1; run eco2-1 and run ``release-1.5``
+     - the GDS comparison of B and ECO 2 (V1 to V4 and M2 to M5 differ, nothing else), and the layers of the frozen check in ECO 2's sign-off, where V5 to V9 and M6 to M9 pass, in run eco2-1 and run ``release-1.5``. M1 is held by the GDS comparison alone, because the frozen check counts each new VIA12 on a spare's pin as a change of M1 (run eco2-1)

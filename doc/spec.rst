@@ -433,7 +433,7 @@ Throughput, latency             one row per cycle, and 21 cycles from the column
 Sign-off of ECO 2
 ^^^^^^^^^^^^^^^^^
 
-``signoff/qep_b_eco2.toml`` signs off the level ``qep-b-eco2`` and includes B's locked limits. Its frozen table starts from B's released DEF and keeps the ports, pins, pin order, outline, base layers and clock tree, with M1, V5 to V9 and M6 to M9 held. The sign-off counts every via on M1 as a change of M1, so each VIA12 that joins a spare's M1 pin fails that item although no M1 shape is added. It stands open on the pending list with that reason, and the GDS comparison, which finds the M1 mask equal to B's, holds M1 in its place. Its goals are 0 for cells added, removed, moved and resized, and at most 100 for nets rerouted.
+``signoff/qep_b_eco2.toml`` signs off the level ``qep-b-eco2`` and includes B's locked limits. Its frozen table starts from B's released DEF and keeps the ports, pins, pin order, outline, base layers and clock tree, with V5 to V9 and M6 to M9 held. M1 is not among its layers, because the check counts every via on M1 as a change of M1, and each connection to a spare's M1 pin needs a VIA12, which belongs to the V1 mask. With M1 listed, run eco2-1 showed exactly those 31 vias and no M1 shape. The GDS comparison holds the M1 mask instead, and finds it equal to B's. Its goals are 0 for cells added, removed, moved and resized, and at most 100 for nets rerouted.
 
 The testbench cannot reach a wrap. 2^32 rows take 4.3 s of simulated time against 40 s for all runs, and the bench may not reach inside the design. The flags are therefore proved on the patched count unit by a property check with SymbiYosys (PDR), an open model checker, from any count value (``make wrap-flags-proof``). ``make wrap-flags-proof-bad`` runs the same check on a flag that ignores the clear and must fail. The equivalence checks of ECO 2's netlists with the patched RTL carry the result to the gates. Every bench run checks bits 4 and 5 against the model's flags at every status read, where both read 0.
 

@@ -47,6 +47,22 @@ qep-b,setup_slack_ns,0.079162
 qep-b,synth_cells,52862
 qep-b,timed_endpoints,58658
 qep-b,wire_length_um,586714
+qep-b-eco2,bench_latency_cycles,21
+qep-b-eco2,bench_rows_per_cycle,1
+qep-b-eco2,cell_area_um2,10276.4
+qep-b-eco2,core_area_um2,32147.9
+qep-b-eco2,die_area_um2,32147.9
+qep-b-eco2,excepted_endpoints,7016
+qep-b-eco2,exceptions,20
+qep-b-eco2,hold_slack_ns,0.009692
+qep-b-eco2,latency_spread_cycles,0
+qep-b-eco2,max_delays_ns,6
+qep-b-eco2,period_ns,1
+qep-b-eco2,power_mw,157.032
+qep-b-eco2,setup_slack_ns,0.073994
+qep-b-eco2,synth_cells,53094
+qep-b-eco2,timed_endpoints,58666
+qep-b-eco2,wire_length_um,587152
 qep-eco1,bench_latency_cycles,21
 qep-eco1,bench_rows_per_cycle,1
 qep-eco1,cell_area_um2,10189.7

@@ -12,8 +12,12 @@ gds = "build/qep_b_eco2/8_final.gds"
 [frozen]
 start = "build/qep_b/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only change on B's routed layout of release 1.4, whose cells, places, fill and clock tree stay as released, with M1, V5 to V9 and M6 to M9 held and the new wiring on M2 to M5 and V1 to V4 alone"
+# M1 is not listed: the check counts every via on M1 as a change of M1,
+# and each new connection to a spare cell's M1 pin needs a VIA12, which
+# the V1 mask carries. The M1 mask itself is held by the own GDS
+# comparison (make check-gds-layers), which finds it equal to B's.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only change on B's routed layout of release 1.4, whose cells, places, fill and clock tree stay as released, with V5 to V9 and M6 to M9 held and the new wiring on M2 to M5 and V1 to V4 alone"
 
 # Spare cells take the new logic, so no cell is added, removed, moved or
 # resized, and the rewired nets stay few
