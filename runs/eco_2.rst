@@ -51,7 +51,7 @@ The frozen table held the ports, pins, pin order, outline, base layers and clock
     OPEN  frozen       15 of 16 items passed, 174 s
             fail layer/M1: 31 changes: _2783_ (VIA12 new at 117.909 29.853), _2799_ (VIA12 new at 118.017 29.745), ...
 
-The check counts a via on M1 as a change of M1, and every one of the 31 is a new VIA12 onto a spare cell's M1 pin, which the plan's V1 mask must carry. No M1 shape is added: the GDS comparison finds M1's merged geometry equal to B's, because each via's M1 pad lies inside its pin. In run eco2-1 the item stood in ``tb/pending`` with a reason that starts with ``tool:``. A release sign-off allows nothing open, and no connection to a spare cell can be made without a VIA12, so M1 was then taken out of the frozen layers of ``signoff/qep_b_eco2.toml`` (commit after ``ffea3a0``), with the reason written there, and the row was removed. The GDS comparison holds the M1 mask. With that list, ``--only frozen`` on the same layout passed all 15 items. The rest of run eco2-1 passed: bench 16 of 16, gatesim 24 of 24, mutants, faults 10 of 10, equivalence and RTL, DRC, LVS, parasitics, slack, IR and power.
+The check counts a via on M1 as a change of M1, and every one of the 31 is a new VIA12 onto a spare cell's M1 pin, which the plan's V1 mask must carry. No M1 shape is added: the GDS comparison finds M1's merged geometry equal to B's, because each via's M1 pad lies inside its pin. In run eco2-1 the item stood in ``tb/pending`` with a reason that starts with ``tool:``. A release sign-off allows nothing open, and no connection to a spare cell can be made without a VIA12, so M1 was then taken out of the frozen layers of ``signoff/qep_b_eco2.toml`` (commit ``11c2e69``), with the reason written there, and the row was removed. The GDS comparison holds the M1 mask. With that list, ``--only frozen`` on the same layout passed all 15 items. The rest of run eco2-1 passed: bench 16 of 16, gatesim 24 of 24, mutants, faults 10 of 10, equivalence and RTL, DRC, LVS, parasitics, slack, IR and power.
 
 ECO 2's own checks (``make b-eco2-own-checks``) passed every part: the floorplan check with the used spares, the spares check (7 passed) with spares used and left by group, the scan shift through all 16 chains with the two flops in chain 9, the four-state check, the hold table (3,701 hold cells, as in B), equivalence (``EQUIVALENT``), the flags' property check (15 of 15 proved by PDR, 5 of 5 covers reached) and the GDS comparison::
 
