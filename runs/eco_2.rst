@@ -30,6 +30,8 @@ Three things failed on the way and were fixed in the scripts:
 * In a trial sign-off before run eco2-1 (a configuration in the build folder, not recorded), the parasitics of three branched nets were partial (``_2783_``, ``_2880_``, ``u_ring_node._0873_``). Their branches had been appended in the router's order, so some pieces started away from the net. The splice now writes each branch as one tree that starts at a point of the released wiring on the joined segment, and parasitics passed.
 * The own equivalence check on the mapped netlist ended without a proof, because it could not pair ``spare_01_flop`` with the RTL's ``issued_wrapped``. Its copy of the netlist now gives each used spare flop the name of the register that it holds (``scripts/eco2_register_names.py``), and it passed in 10 s.
 
+A first release run (stopped, not counted) rebuilt ECO 2 with a DEF that differed from run eco2-1 in the order of a few branch segments, because the splice broke ties between equally near start points in the order of a Python set, which follows the interpreter's string hash seed. The splice now sorts them (commit after ``a69ebbd``), and its output is the same under any seed. The layout that it gives has exactly the nets, connections and wire segments of run eco2-1, with three branches written in another order.
+
 Timing of the new paths
 -----------------------
 
@@ -75,7 +77,7 @@ SLVT                   4.4%         4.4%
 spare cells used       0            14 of 580
 ====================== ============ ============
 
-Not checked in full: the sign-off's DRC deck runs on a fifth of the die's windows (72 of 357), drawn by its seed. Whether a window of run eco2-1 covered the change was not looked at. The same layout was also run with ``--only drc`` at seeds 1, 2 and 3 (listed below). The router reported no marker on the new wiring beyond the joins above, and the sign-off's LVS traced every new wire to its pins.
+Not checked in full: the sign-off's DRC deck runs on a fifth of the die's windows (72 of 357), drawn by its seed. Whether its windows covered every new wire was not worked out. The same layout also passed ``--only drc --seed 1`` (72 windows drawn by that seed, 3 of 3 items). Runs at seeds 2 and 3 were stopped, to leave the cores to the release run, and are not counted. The router reported no marker on the new wiring beyond the joins above, and the sign-off's LVS traced every new wire to its pins.
 
 .. image:: ../doc/layout_b_eco2.png
    :width: 500

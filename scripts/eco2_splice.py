@@ -112,8 +112,9 @@ def ordered_branch(branch, branch_lines, released_lines, segment):
             landings.add(first)
     if not landings or not released:
         fail(f"branch {branch} does not land on its segment, or the segment has no released point")
-    start, landing = min(((a[1], b) for a in released for b in landings),
-                         key=lambda pair: abs(pair[0][0] - pair[1][0]) + abs(pair[0][1] - pair[1][1]))
+    # Sorted, so that ties fall the same way in every run
+    start, landing = min(((a[1], b) for a in sorted(released) for b in sorted(landings)),
+                         key=lambda pair: (abs(pair[0][0] - pair[1][0]) + abs(pair[0][1] - pair[1][1]), pair))
     statements = []
     if start != landing:
         if start[0] != landing[0] and start[1] != landing[1]:
