@@ -30,7 +30,7 @@ Three things failed on the way and were fixed in the scripts:
 * In a trial sign-off before run eco2-1 (a configuration in the build folder, not recorded), the parasitics of three branched nets were partial (``_2783_``, ``_2880_``, ``u_ring_node._0873_``). Their branches had been appended in the router's order, so some pieces started away from the net. The splice now writes each branch as one tree that starts at a point of the released wiring on the joined segment, and parasitics passed.
 * The own equivalence check on the mapped netlist ended without a proof, because it could not pair ``spare_01_flop`` with the RTL's ``issued_wrapped``. Its copy of the netlist now gives each used spare flop the name of the register that it holds (``scripts/eco2_register_names.py``), and it passed in 10 s.
 
-A first release run (stopped, not counted) rebuilt ECO 2 with a DEF that differed from run eco2-1 in the order of a few branch segments, because the splice broke ties between equally near start points in the order of a Python set, which follows the interpreter's string hash seed. The splice now sorts them (commit after ``a69ebbd``), and its output is the same under any seed. The layout that it gives has exactly the nets, connections and wire segments of run eco2-1, with three branches written in another order.
+A first release run (stopped, not counted) rebuilt ECO 2 with a DEF that differed from run eco2-1 in the order of a few branch segments, because the splice broke ties between equally near start points in the order of a Python set, which follows the interpreter's string hash seed. The splice now sorts them (commit ``52afedd``), and its output is the same under any seed. The layout that it gives has exactly the nets, connections and wire segments of run eco2-1, with three branches written in another order.
 
 Timing of the new paths
 -----------------------
