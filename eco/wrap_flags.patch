@@ -51,7 +51,7 @@ index a81904c..54d79d7 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 18d1e83..76c39d1 100644
+index 5e22285..59bf92b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,7 +8,7 @@ The core clock runs at the period given by ``+period_ns`` (1 ns). The ring clock
@@ -82,7 +82,7 @@ index 18d1e83..76c39d1 100644
  ----
  
 @@ -109,7 +120,7 @@ These cases are not judged, with the reason:
- - Tap partners in a chunk whose row 0 the bench cannot time: with ``out_tready`` not held high, next to a discarded chunk, and across a core reset. The interface specification fixes the issue edges only while credits last, and it does not give the edge at which a marker issues.
+ - Tap partners in a chunk whose row 0 the bench does not time: with ``out_tready`` not held high, next to a discarded chunk, and across a core reset. The bench's model does not predict the read edges of these rows.
  - A tap from before the first row after reset, which the interface specification leaves unknown.
  - Reset pulses shorter than 16 ns, which the specification forbids.
 -- Counts of 2^18 and more. No run passes that many rows in the time the sign-off allows, so the wrap at 2^32 and bits 18 to 31 of both counts, and bits 2 to 15 of the high words, are only ever seen as 0.
