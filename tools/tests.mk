@@ -27,6 +27,44 @@ ring-pair-bad:
 
 .PHONY: ring-pair ring-pair-bad
 
+# a core reset against a read on its way, with the answer's synchronizer in
+# step with the read pointer's and a ring edge late
+RING_NODE_DIR := $(BUILD)/ring_node
+
+ring-node:
+	@mkdir -p $(RING_NODE_DIR)
+	@printf '%s\n' $(abspath $(RTL_FILES) $(SIMULATION_MODELS) tests/ring_node_tb.sv) > $(RING_NODE_DIR)/files.f
+	@echo "ring node: simulating core resets against a read on its way"
+	@cd $(RING_NODE_DIR) && timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f files.f --top ring_node_tb --seed 1 2>&1 \
+		| tee run.log | grep -E '^ring node|^FAIL|passed|failed'
+
+# The same test must fail on a node whose mark leaves out the outstanding
+# read, only with the toggle late, and on one that sets the refused flag at
+# every core reset. Run $(1) is the node with tests/cases/$(2).sed applied,
+# and its log must hold $(3).
+define run_ring_node_bad
+@rm -rf $(RING_NODE_DIR)_$(1) && mkdir -p $(RING_NODE_DIR)_$(1)/rtl
+@cp $(RTL_FILES) $(RING_NODE_DIR)_$(1)/rtl/
+@sed -i -f tests/cases/$(2).sed $(RING_NODE_DIR)_$(1)/rtl/qep_ring_node.sv
+@if cmp -s rtl/qep_ring_node.sv $(RING_NODE_DIR)_$(1)/rtl/qep_ring_node.sv; then \
+	echo "ring node: tests/cases/$(2).sed left the ring node unchanged"; exit 1; fi
+@printf '%s\n' $(addprefix rtl/,$(notdir $(RTL_FILES))) $(abspath $(SIMULATION_MODELS) tests/ring_node_tb.sv) \
+	> $(RING_NODE_DIR)_$(1)/files.f
+@echo "ring node: simulating the node of tests/cases/$(2).sed"
+@cd $(RING_NODE_DIR)_$(1) && ! timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f files.f --top ring_node_tb --seed 1 > run.log 2>&1
+@grep '$(3)' $(RING_NODE_DIR)_$(1)/run.log | head -4
+@grep -q '$(3)' $(RING_NODE_DIR)_$(1)/run.log
+endef
+
+ring-node-bad:
+	$(call run_ring_node_bad,unmarked,ring_node_mark_without_outstanding,^FAIL toggle late.*only the outstanding read marked it)
+	@if grep -q '^FAIL in step' $(RING_NODE_DIR)_unmarked/run.log; then \
+		echo "ring node: the unmarked node failed with the synchronizers in step, which no bench run shows"; exit 1; fi
+	$(call run_ring_node_bad,flagged,ring_node_flag_every_reset,^FAIL .*though the answer was taken)
+	@echo "ring node: both bad nodes fail as they must"
+
+.PHONY: ring-node ring-node-bad
+
 # The framing run with its sweep bounded to one try, which cannot bracket
 # the edge that sets the framing error, must fail on that bound alone. The
 # bench prints its verdict and exits 0 either way.
