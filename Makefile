@@ -373,8 +373,8 @@ g1g2-views-copy: $(G1G2)/design.json
 
 # The own checks on the grade's layout: floorplan, bands and layers, scan
 # shift through every chain, four states on the RTL and the netlist, the
-# SLVT share, port-register clocks, bus slack, hold buffers, the views'
-# bad cases and equivalence of the final netlist
+# SLVT share, port-register clocks, bus slack, the ring tests, hold buffers,
+# the views' bad cases and equivalence of the final netlist
 g1g2-own-checks: $(G1G2)/design.json
 	python3 scripts/check_floorplan.py --def $(G1G2)/6_final.def --floorplan-def $(G1G2)/2_floorplan.def \
 		--chains $(G1G2)/4_cts_scan_chains.txt
@@ -657,7 +657,7 @@ check-released-layouts-bad:
 
 # The project's own checks beside the sign-off command, on the final layout
 own-checks: $(BUILD)/6_final.def
-	$(MAKE) check-layout scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair hold-buffers \
+	$(MAKE) check-layout scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair ring-node hold-buffers \
 		check-views-lef-bad check-views-lib-bad check-views-sdc-bad EQUIVALENCE_NETLIST=$(BUILD)/6_final.v equivalence
 
 timing-check: $(BUILD)/6_final.def
@@ -1117,13 +1117,13 @@ check-spares-bad:
 # The own checks on B's final layout, with B's settings: floorplan at B's
 # outline and width with bands, layers and scan, the spares, scan shift with
 # the spare flops apart, four states on the RTL and the netlist, the SLVT
-# share, port-register clocks, bus slack, the ring test on the RTL and on
+# share, port-register clocks, bus slack, the ring tests on the RTL and on
 # two chained instances of the final netlist, hold buffers, the views' bad
 # cases and equivalence of the final netlist. Every part runs, and the
 # command fails if any part fails.
 B_FINAL_FILES := 2_floorplan.def 6_final.def 6_final.v 6_final.odb 4_cts_scan_chains.txt scan_chains.txt spares.txt \
 	1_logic_cells.txt
-B_OWN_TARGETS := scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair ring-pair-gates hold-buffers \
+B_OWN_TARGETS := scan-sim xcheck xcheck-gates check-vt check-port-clocks bus-plan ring-pair ring-pair-gates ring-node hold-buffers \
 	check-views-lef-bad check-views-lib-bad check-views-sdc-bad equivalence
 
 b-own-checks: $(QEP_B)/design.json

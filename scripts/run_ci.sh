@@ -80,6 +80,11 @@ check function signoff run signoff/qep.toml --only "${CI_FUNCTION_CHECKS:-lock,d
 check ring-pair make ring-pair
 check ring-pair-rejects-bad-node make ring-pair-bad
 
+# core resets against a read on its way, with the answer's synchronizer a
+# ring edge late, and the same test on a node that leaves the read unmarked
+check ring-node make ring-node
+check ring-node-rejects-bad-node make ring-node-bad
+
 # flow through global placement
 check flow make gpl
 
