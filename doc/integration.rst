@@ -78,8 +78,8 @@ The two-instance test drives both instances from one ``core_rst_n`` and one ``ri
 If you give each instance resets of its own, note these consequences:
 
 - An instance in ring reset drops every frame that reaches it, so the second instance cannot be reached while the first is in ring reset. Release the first no later than the second, and wait three ``ring_clk`` edges after the later release.
-- A core reset of one instance leaves its ring node forwarding frames, so the other instance keeps its configuration and traffic. Commands to the instance in core reset are refused, and the refused flag in its next reply tells you to load its configuration again.
-- Every reset pulse must stay low for at least 16 ns, four ``ring_clk`` cycles.
+- A core reset of one instance leaves its ring node forwarding frames, so the other instance keeps its configuration and traffic. Commands to the instance in core reset are refused, and the refused flag in its next reply tells you to load its configuration again. A core reset with no command or answer on its way sets no flag. The status word reads 0x0500 after a core reset, and applied and apply pending are never both 0 after an apply, so a status read shows a core reset that you did not cause.
+- Every reset pulse must stay low for at least 16 ns.
 
 Changing the query
 ------------------

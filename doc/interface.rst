@@ -51,7 +51,7 @@ beat 255 without ``in_tlast``      the chunk is discarded, the framing error is 
 
 A discarded chunk leaves the block as one marker beat in its place among the chunks. A core reset in the middle of a page therefore costs the rest of that chunk and one marker, and the chunks after the next ``in_tlast`` come out right.
 
-``in_tready`` may fall at any time, for example while both column-buffer sets are full. With ``in_tvalid`` held high and ``out_tready`` held high, ``in_tready`` stays high and one row issues every cycle.
+``in_tready`` may fall at any time, for example while both column-buffer sets are full. With ``in_tvalid`` held high, ``out_tready`` held high and every chunk complete, ``in_tready`` stays high and one row issues every cycle.
 
 Output stream
 -------------
@@ -72,22 +72,22 @@ Latency
 
 Every row takes the same path, in every configuration.
 
-============================================ =======================================
-Interval                                     Cycles
-============================================ =======================================
-last beat accepted to read of row 0          3, with the reader idle and a credit free
-column-buffer read to output-buffer write    21
-output-buffer write to ``out_tvalid``        2, with the output register free
-============================================ =======================================
+=============================================================================== =========================================
+Interval                                                                        Cycles
+=============================================================================== =========================================
+beat that ends a chunk accepted to read of row 0, or to the issue of its marker 3, with the reader idle and a credit free
+column-buffer read to output-buffer write                                       21
+output-buffer write to ``out_tvalid``                                           2, with the output register free
+=============================================================================== =========================================
 
 The column-buffer read is the edge at which the macros take row 0's read address. For a marker it is the edge at which the marker issues. The output register is free when ``out_tvalid`` is 0 or ``out_tready`` is 1. So if the last beat of a chunk is accepted at edge ``a`` in an idle block, row 0 (or the first surviving row ``r``, at ``a + 26 + r``) is on ``out_tdata`` from edge ``a + 26`` on. The read-to-write latency of 21 is the figure that the specification limits to 24. It is measured at the ports by subtracting the 3 and 2 cycles above.
 
-Rows of one chunk issue on consecutive edges while credits last. Chunks issue in the order of arrival, and a chunk's rows start the edge after the previous chunk's row 255 when that chunk is complete by then.
+Rows of one chunk issue on consecutive edges while credits last, and chunks issue in the order of arrival. While credits last, row 0 of a chunk is read, and the marker of a discarded chunk issues, at the later of two edges: the edge after the previous chunk's row 255 or marker, and the third edge after the beat that ends the chunk is accepted (``in_tlast`` with beat 255, ``in_tlast`` before it, or beat 255 without ``in_tlast``). So a chunk whose last beat is accepted one edge before the previous chunk's row 255 is read starts two edges after that row.
 
 Credits
 -------
 
-The output buffer holds 64 beats and the block holds 64 credits. A row or marker takes a credit when it issues. A dropped row returns it when the final predicate drops it. A beat that leaves on the output stream returns its credit. Row 255 and every marker always write a beat, so they keep their credit until that beat leaves. When a credit is returned and a row issues in one cycle, both count and the number of free credits stays the same. Credit returns reach the issue logic two cycles after the event at most.
+The output buffer holds 64 beats and the block holds 64 credits. A row or marker takes a credit when it issues. A dropped row returns it when the final predicate drops it. A beat that leaves on the output stream returns its credit. Row 255 and every marker always write a beat, so they keep their credit until that beat leaves. When a credit is returned and a row issues in one cycle, both count and the number of free credits stays the same. A row or marker that waits for a credit is read, or issues, four edges after the event that returns one, which is the edge at which a beat leaves or edge ``r + 19`` of a dropped row read at ``r``.
 
 Configuration ring
 ------------------
@@ -230,6 +230,8 @@ An apply that reaches the core clears "applied" and sets "apply pending". The co
 - no accepted beat is on its way to the column buffer;
 - no row or marker is between the column-buffer read and the output-buffer write.
 
+Beats that are accepted and dropped after beat 255 of a discarded chunk hold the copy back only at the edge after each is accepted, so the copy can come in any gap in such a tail.
+
 The output buffer may still hold beats. A second apply while one is pending changes nothing. A write that reaches the core while an apply is pending, including a write to the control word, is refused and sets "write refused". A command executed at the edge of the copy sees the state before the copy.
 
 To change the query, stop the input stream after the last page of the old query, write the new words, send apply, and resume the stream only after a reply shows the status address with "applied" set.
@@ -319,7 +321,7 @@ first command accepted after ``core_rst_n`` rises     taken at the ring input at
 
 In test mode (``scan_mode`` = 1) the pins drive the resets directly, so ``in_tready`` rises at edge 1 after ``core_rst_n`` rises and a beat is first accepted at edge 2.
 
-Each side of the FIFO is held in reset by its own reset and by the other side's reset synchronized into its domain, so a legal pulse on either pin empties both sides together and no command runs twice. A controller that sees the refused flag in a reply after a core reset loads the configuration again.
+Each side of the FIFO is held in reset by its own reset and by the other side's reset synchronized into its domain, so a legal pulse on either pin empties both sides together and no command runs twice. A controller that sees the refused flag in a reply after a core reset loads the configuration again. A core reset with no command or answer on its way sets no flag. The status word reads 0x0500 after a core reset, and applied and apply pending are never both 0 after an apply, so a status read shows a core reset that you did not cause.
 
 Test mode
 ---------

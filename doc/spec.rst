@@ -100,7 +100,7 @@ Clocks and resets
 
 ``core_clk`` drives everything but the ring node's frame registers, the FIFO's write side and the ring side of the response path, which run on ``ring_clk``. Every crossing goes through a two-flop synchronizer (pointers, toggles, resets) or is held data qualified by a synchronized pointer or toggle. Crossing paths are bounded to one ``core_clk`` period.
 
-Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in its own domain and in the other domain, and applied synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer outputs are bypassed by the pins. The FIFO's write side is held in reset by the ring reset and by the core reset seen in the ring domain, and its read side by the core reset and by the ring reset seen in the core domain. A reset pin must stay low for at least 16 ns (four ``ring_clk`` cycles). With that pulse, both domains see it at least twice, both sides of the FIFO are in reset at one moment, and no command can run twice after it.
+Both resets are active low and asynchronous at the pins. Each is synchronized by two flops in its own domain and in the other domain, and applied synchronously, because no ASAP7 scan flop has an asynchronous reset. In ``scan_mode`` the synchronizer outputs are bypassed by the pins. The FIFO's write side is held in reset by the ring reset and by the core reset seen in the ring domain, and its read side by the core reset and by the ring reset seen in the core domain. A reset pin must stay low for at least 16 ns. With that pulse, both domains see it at least twice, both sides of the FIFO are in reset at one moment, and no command can run twice after it.
 
 Memories
 --------
