@@ -48,4 +48,5 @@ b-5                    286ac90    sign-off      +79.2  0      +9.7   0        0 
 release-1.4            29b2642    sign-off      +79.2  0      +9.7   0        0     10,276   Release 1.4
 eco2-1                 978ed42    sign-off      +74.0  0      +9.7   0        0     10,276   ECO 2: count wrap flags on derivative B
 release-1.5            b29b157    sign-off      +74.0  0      +9.7   0        0     10,276   Release 1.5
+ring-node              a7bcaa4    simulation    --     --     --     --       --    --       Ring node: answer a ring edge behind the read pointer
 ====================== ========== ============= ====== ====== ====== ======== ===== ======== ==================================
